@@ -1,0 +1,162 @@
+module tpa_bank_queue #(
+    parameter QUEUE_DEPTH = 8
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         request_valid,
+    input  wire [6:0]   request_row,
+    input  wire [2:0]   request_tag,
+    input  wire         request_live,
+
+    input  wire         write_valid,
+    input  wire [6:0]   write_row,
+
+    input  wire         check_valid,
+    input  wire [6:0]   check_row,
+    input  wire         check_live,
+
+    output wire         candidate,
+    output reg  [6:0]   candidate_row,
+    input  wire         granted,
+
+    input  wire         turn,
+    input  wire [127:0] read_data,
+    output wire         return_valid,
+    output wire         return_bypass,
+    output reg  [2:0]   return_tag,
+    output reg  [127:0] return_data
+);
+
+    function [QUEUE_DEPTH-1:0] lowest_set;
+        input [QUEUE_DEPTH-1:0] bits;
+        integer i;
+        reg seen;
+        begin
+            seen = 1'b0;
+            for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
+                lowest_set[i] = bits[i] & ~seen;
+                seen = seen | bits[i];
+            end
+        end
+    endfunction
+
+    reg [QUEUE_DEPTH-1:0] occupied;
+    reg [QUEUE_DEPTH-1:0] issued;
+    reg [QUEUE_DEPTH-1:0] ready;
+    reg [QUEUE_DEPTH-1:0] loaded;
+    reg [6:0]             entry_row [0:QUEUE_DEPTH-1];
+    reg [2:0]             entry_tag [0:QUEUE_DEPTH-1];
+    reg [127:0]           entry_data [0:QUEUE_DEPTH-1];
+
+    // slot states
+    wire [QUEUE_DEPTH-1:0] queued = occupied & ~issued;
+    wire [QUEUE_DEPTH-1:0] in_flight = occupied & issued & ~loaded;
+    wire [QUEUE_DEPTH-1:0] waiting = occupied & loaded;
+    wire [QUEUE_DEPTH-1:0] first_free = lowest_set(~occupied);
+
+    // row matches against the write and the last release
+    wire [QUEUE_DEPTH-1:0] write_hit;
+    wire [QUEUE_DEPTH-1:0] stale;
+    wire [6:0]             slot_row [0:QUEUE_DEPTH-1];
+
+    // a row freed by the previous grant keeps its entries' ready bits set for
+    // one more cycle, so those entries are masked here until the bits clear
+    genvar slot;
+    generate
+        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : g_match
+            assign write_hit[slot] = write_valid && entry_row[slot] == write_row;
+            assign stale[slot] = check_valid && !check_live && entry_row[slot] == check_row;
+            assign slot_row[slot] = occupied[slot] ? entry_row[slot] : request_row;
+        end
+    endgenerate
+
+    // grant candidates
+    wire [QUEUE_DEPTH-1:0] eligible = queued & ready & ~stale;
+    wire [QUEUE_DEPTH-1:0] request_slot = request_live ? first_free : {QUEUE_DEPTH{1'b0}};
+    wire [QUEUE_DEPTH-1:0] candidates = eligible | (request_valid ? request_slot : {QUEUE_DEPTH{1'b0}});
+    wire [QUEUE_DEPTH-1:0] pick = lowest_set(candidates);
+
+    assign candidate = |candidates;
+
+    integer pick_index;
+    always @* begin
+        candidate_row = 7'd0;
+        for (pick_index = 0; pick_index < QUEUE_DEPTH; pick_index = pick_index + 1) begin
+            candidate_row = candidate_row | ({7{pick[pick_index]}} & slot_row[pick_index]);
+        end
+    end
+
+    // return selection
+    wire                   waiting_any = |waiting;
+    wire                   in_flight_any = |in_flight;
+    wire [QUEUE_DEPTH-1:0] waiting_first = lowest_set(waiting);
+    wire [QUEUE_DEPTH-1:0] return_pick = waiting_any ? waiting_first : in_flight;
+
+    assign return_valid = waiting_any | in_flight_any;
+    assign return_bypass = !waiting_any && in_flight_any;
+
+    integer return_index;
+    always @* begin
+        return_tag = 3'd0;
+        return_data = 128'd0;
+        for (return_index = 0; return_index < QUEUE_DEPTH; return_index = return_index + 1) begin
+            return_tag = return_tag | ({3{return_pick[return_index]}} & entry_tag[return_index]);
+            return_data = return_data | ({128{waiting_first[return_index]}} & entry_data[return_index]);
+        end
+    end
+
+    // slot updates
+    wire                   insert_ready = request_live || (write_valid && write_row == request_row);
+    wire [QUEUE_DEPTH-1:0] insert = request_valid ? first_free : {QUEUE_DEPTH{1'b0}};
+    wire [QUEUE_DEPTH-1:0] grant_slot = granted ? pick : {QUEUE_DEPTH{1'b0}};
+    wire [QUEUE_DEPTH-1:0] release_slot = turn ? return_pick : {QUEUE_DEPTH{1'b0}};
+    wire [QUEUE_DEPTH-1:0] store = (turn && !waiting_any) ? {QUEUE_DEPTH{1'b0}} : in_flight;
+
+    integer occupied_index;
+    always @(posedge clk) begin
+        for (occupied_index = 0; occupied_index < QUEUE_DEPTH; occupied_index = occupied_index + 1) begin
+            if (!rst_n) begin
+                occupied[occupied_index] <= 1'b0;
+            end else if (insert[occupied_index]) begin
+                occupied[occupied_index] <= 1'b1;
+            end else if (release_slot[occupied_index]) begin
+                occupied[occupied_index] <= 1'b0;
+            end
+        end
+    end
+
+    integer state_index;
+    always @(posedge clk) begin
+        for (state_index = 0; state_index < QUEUE_DEPTH; state_index = state_index + 1) begin
+            if (insert[state_index]) begin
+                issued[state_index] <= grant_slot[state_index];
+                ready[state_index] <= insert_ready;
+                loaded[state_index] <= 1'b0;
+                entry_row[state_index] <= request_row;
+                entry_tag[state_index] <= request_tag;
+            end else begin
+                issued[state_index] <= issued[state_index] | grant_slot[state_index];
+                ready[state_index] <= (ready[state_index] & ~stale[state_index]) | write_hit[state_index];
+                loaded[state_index] <= loaded[state_index] | store[state_index];
+            end
+        end
+    end
+
+    integer data_index;
+    always @(posedge clk) begin
+        for (data_index = 0; data_index < QUEUE_DEPTH; data_index = data_index + 1) begin
+            if (store[data_index]) begin
+                entry_data[data_index] <= read_data;
+            end
+        end
+    end
+
+    // protocol check
+    always @(posedge clk) begin
+        if (rst_n && request_valid) begin
+            assert (!(&occupied)) else $error("request into a full queue");
+        end
+    end
+
+endmodule
