@@ -127,15 +127,28 @@ def case_workload(rng):
     return stream.beats
 
 
+LATENCY_STRIPS = ((1, 1), (2, 1), (3, 2), (4, 3), (4, 4), (6, 5), (7, 6), (10, 7), (12, 12))
+
+
 def case_latency(rng):
+    """One job per dispatching beat, every job counted by the latency run.
+
+    Multi-ring patches have an even inside factor, so ring K is a line or a point and no
+    interior job shares a beat with the last stitch. The 18x18 quads and the n = 16 triangles
+    reach stitch(7, 8), which gives outer bank 7 and inner bank 0. Single-ring strips
+    (a, 1, b, 1) keep a >= b so that the interior starts with an outer step, and avoid
+    a + b of 15 or 16, which would put both first reads of the interior in bank 0.
+    """
     stream = StreamBuilder(0x2000)
     for _ in range(2):
-        stream.patch(QUAD, varied_edges(rng, QUAD, 15, 15), 15, 15)
-        stream.patch(TRIANGLE, varied_edges(rng, TRIANGLE, 15, 0), 15, 0)
-    stream.patch(TRIANGLE, (3, 2, 4), 3, 0)
+        stream.patch(QUAD, varied_edges(rng, QUAD, 18, 18), 18, 18)
+        stream.patch(TRIANGLE, varied_edges(rng, TRIANGLE, 16, 0), 16, 0)
+    stream.patch(QUAD, (10, 6, 10, 6), 10, 6)
+    stream.patch(TRIANGLE, (3, 2, 4), 4, 0)
     stream.patch(QUAD, (2, 2, 2, 2), 2, 2)
-    for a in range(1, 9):
-        stream.patch(QUAD, (a, 1, a + 1, 1), a, 1)
+    stream.patch(TRIANGLE, (1, 1, 1), 1, 0)
+    for a, b in LATENCY_STRIPS:
+        stream.patch(QUAD, (a, 1, b, 1), a, 1)
     return stream.beats
 
 
@@ -269,13 +282,36 @@ def case_files(name, beats, result):
     return {file: "\n".join([GENERATED] + lines) + "\n" for file, lines in files.items()}
 
 
+def first_pairs(job):
+    pairs = set()
+    for vertex in range(3):
+        u = job.triangles[0] >> (64 * vertex) & 0xFFFFFF
+        pairs.add((u >> 12, (u & 0xFFF) // 2))
+    return pairs
+
+
+# the testbench leaves a job out of the request-to-data figure for these reasons
+def latency_exclusion(jobs, index):
+    job = jobs[index]
+    if index > 0 and jobs[index - 1].beat == job.beat:
+        return "second job of its beat"
+    if job.outer_bank == job.inner_bank:
+        return "both first reads in one bank"
+    if not first_pairs(job) <= set(job.reads[:2]):
+        return "first triangle needs a third pair"
+    return ""
+
+
 def check_limits(name, beats, result):
     if len(beats) > 0xFFFF:
         raise ValueError(f"{name}: {len(beats)} beats do not fit the 16-bit beat index of the jobs file")
     if name == "latency":
         outer = [0] * model.BANKS
         inner = [0] * model.BANKS
-        for job in result.jobs:
+        for index, job in enumerate(result.jobs):
+            reason = latency_exclusion(result.jobs, index)
+            if reason:
+                raise ValueError(f"latency: job {index} at beat {job.beat} is not counted, {reason}")
             outer[job.outer_bank] += 1
             inner[job.inner_bank] += 1
         if min(outer + inner) < 2:
