@@ -7,45 +7,35 @@ module tpa_bank_grant (
     output reg  [6:0]  grant_row
 );
 
-    // walker turn + 1 comes first
-    wire [1:0] first = turn + 2'd1;
-    reg  [3:0] rotated;
-    reg  [3:0] rotated_grant;
-    reg  [3:0] grant_order;
-    reg  [1:0] source;
-    reg  [1:0] target;
-    integer    offset;
-    integer    order;
+    // walkers ahead of each walker in the order turn + 1, turn + 2, turn + 3, turn
+    reg [3:0] ahead [0:3];
+    reg [1:0] distance;
+    integer   walker;
+    integer   other;
 
     always @* begin
-        for (offset = 0; offset < 4; offset = offset + 1) begin
-            source = first + offset[1:0];
-            rotated[offset] = candidate[source];
+        for (walker = 0; walker < 4; walker = walker + 1) begin
+            for (other = 0; other < 4; other = other + 1) begin
+                distance = other[1:0] - turn - 2'd1;
+                ahead[walker][other] = distance < walker[1:0] - turn - 2'd1;
+            end
         end
     end
 
-    always @* begin
-        rotated_grant[0] = rotated[0];
-        rotated_grant[1] = rotated[1] & ~rotated[0];
-        rotated_grant[2] = rotated[2] & ~|rotated[1:0];
-        rotated_grant[3] = rotated[3] & ~|rotated[2:0];
-    end
-
-    always @* begin
-        for (order = 0; order < 4; order = order + 1) begin
-            target = first + order[1:0];
-            grant_order[target] = rotated_grant[order];
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_grant
+            assign grant[lane] = candidate[lane] && !(|(candidate & ahead[lane]));
         end
-    end
+    endgenerate
 
-    assign grant = grant_order;
     assign grant_valid = |candidate;
 
-    integer walker;
+    integer row_lane;
     always @* begin
         grant_row = 7'd0;
-        for (walker = 0; walker < 4; walker = walker + 1) begin
-            grant_row = grant_row | ({7{grant[walker]}} & candidate_row[7*walker +: 7]);
+        for (row_lane = 0; row_lane < 4; row_lane = row_lane + 1) begin
+            grant_row = grant_row | ({7{grant[row_lane]}} & candidate_row[7*row_lane +: 7]);
         end
     end
 

@@ -58,7 +58,6 @@ module tpa_bank_queue #(
     // row matches against the write and the last release
     wire [QUEUE_DEPTH-1:0] write_hit;
     wire [QUEUE_DEPTH-1:0] stale;
-    wire [6:0]             slot_row [0:QUEUE_DEPTH-1];
 
     // a row freed by the previous grant keeps its entries' ready bits set for
     // one more cycle, so those entries are masked here until the bits clear
@@ -67,25 +66,46 @@ module tpa_bank_queue #(
         for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : g_match
             assign write_hit[slot] = write_valid && entry_row[slot] == write_row;
             assign stale[slot] = check_valid && !check_live && entry_row[slot] == check_row;
-            assign slot_row[slot] = occupied[slot] ? entry_row[slot] : request_row;
         end
     endgenerate
 
     // grant candidates
     wire [QUEUE_DEPTH-1:0] eligible = queued & ready & ~stale;
-    wire [QUEUE_DEPTH-1:0] request_slot = request_live ? first_free : {QUEUE_DEPTH{1'b0}};
-    wire [QUEUE_DEPTH-1:0] candidates = eligible | (request_valid ? request_slot : {QUEUE_DEPTH{1'b0}});
-    wire [QUEUE_DEPTH-1:0] pick = lowest_set(candidates);
+    wire [QUEUE_DEPTH-1:0] eligible_first = lowest_set(eligible);
+    wire                   eligible_any = |eligible;
 
-    assign candidate = |candidates;
-
-    integer pick_index;
+    integer eligible_index;
+    reg [6:0] eligible_row;
     always @* begin
-        candidate_row = 7'd0;
-        for (pick_index = 0; pick_index < QUEUE_DEPTH; pick_index = pick_index + 1) begin
-            candidate_row = candidate_row | ({7{pick[pick_index]}} & slot_row[pick_index]);
+        eligible_row = 7'd0;
+        for (eligible_index = 0; eligible_index < QUEUE_DEPTH; eligible_index = eligible_index + 1) begin
+            eligible_row = eligible_row | ({7{eligible_first[eligible_index]}} & entry_row[eligible_index]);
         end
     end
+
+    // the request takes the lowest free slot, so it goes first when no eligible
+    // entry sits below that slot; the live lookup arrives late and is applied last
+    wire [QUEUE_DEPTH-1:0] below_free;
+    assign below_free[0] = 1'b1;
+
+    genvar position;
+    generate
+        for (position = 1; position < QUEUE_DEPTH; position = position + 1) begin : g_below
+            assign below_free[position] = below_free[position-1] & occupied[position-1];
+        end
+    endgenerate
+
+    wire request_open = request_valid && !(&occupied);
+    wire request_first = request_open && !(|(eligible & below_free));
+    wire request_pick = request_first && request_live;
+
+    assign candidate = eligible_any || (request_open && request_live);
+
+    always @* begin
+        candidate_row = request_pick ? request_row : eligible_row;
+    end
+
+    wire [QUEUE_DEPTH-1:0] pick = request_pick ? first_free : eligible_first;
 
     // return selection
     wire                   waiting_any = |waiting;

@@ -38,7 +38,7 @@ module tpa_distributor_decode (
     wire [6:0] config_threshold = beat_data[10:4];
     wire [6:0] clamped_threshold = config_threshold > 7'd94 ? 7'd94 : config_threshold;
 
-    // the limits hold 127 less the threshold, so that a ring is admitted while the used rows do not exceed its limit
+    // limits are kept as 127 less the threshold, and a ring limit also less its span minus one, so a ring is admitted while the used rows do not exceed its limit
     reg [3:0] pending_enable;
     reg [6:0] pending_limit;
     reg [6:0] limit_base;
@@ -75,54 +75,54 @@ module tpa_distributor_decode (
     // ring 0 from the header
     wire [8:0] ring0_points_less1 = {2'd0, head_edge0} + {2'd0, head_edge1} + {2'd0, head_edge2} + {2'd0, head_edge3} - 9'd1;
     wire [6:0] ring0_last_pair = ring0_points_less1[7:1];
-    wire [4:0] ring0_span = {1'b0, ring0_points_less1[7:4]};
-    wire [6:0] ring0_limit = pending_limit - {2'd0, ring0_span};
+    wire [4:0] ring0_span_less1 = {1'b0, ring0_points_less1[7:4]};
+    wire [6:0] ring0_limit = pending_limit - {2'd0, ring0_span_less1};
 
-    // ring 1 from the header
+    // ring 1 from the header, where the end slot is the last pair plus the ring number mod 8 and its eighth is the span minus one
     wire [6:0] head_u_less2 = head_u - 7'd2;
     wire [6:0] head_v_less2 = head_v - 7'd2;
     wire [7:0] triple_u = {head_u, 1'b0} + {1'b0, head_u};
-    wire [7:0] triangle_q = triple_u - 8'd5;
+    wire [7:0] triangle_end_slot = triple_u - 8'd5;
     wire [7:0] triangle_last = triple_u - 8'd7;
     wire [7:0] quad_sum = {1'b0, head_u} + {1'b0, head_v};
-    wire [7:0] quad_q = quad_sum - 8'd4;
+    wire [7:0] quad_end_slot = quad_sum - 8'd4;
     wire [7:0] quad_last = quad_sum - 8'd5;
     wire [5:0] line_half = head_u[6:1];
 
     reg [1:0] ring1_kind;
-    reg [7:0] ring1_q;
+    reg [7:0] ring1_end_slot;
     reg [6:0] ring1_last_pair;
 
     always @(*) begin
         if (head_quad ? head_v == 7'd2 && head_u == 7'd2 : head_u == 7'd2) begin
             ring1_kind = RING_POINT;
-            ring1_q = 8'd1;
+            ring1_end_slot = 8'd1;
             ring1_last_pair = 7'd0;
         end else if (head_quad && head_v == 7'd2) begin
             ring1_kind = RING_LINE;
-            ring1_q = {2'd0, line_half};
+            ring1_end_slot = {2'd0, line_half};
             ring1_last_pair = {1'b0, line_half - 6'd1};
         end else if (head_quad) begin
             ring1_kind = RING_NORMAL;
-            ring1_q = quad_q;
+            ring1_end_slot = quad_end_slot;
             ring1_last_pair = quad_last[6:0];
         end else begin
             ring1_kind = RING_NORMAL;
-            ring1_q = {1'b0, triangle_q[7:1]};
+            ring1_end_slot = {1'b0, triangle_end_slot[7:1]};
             ring1_last_pair = triangle_last[7:1];
         end
     end
 
     wire [27:0] ring1_edge = {head_quad ? head_v_less2 : 7'd0, head_u_less2, head_quad ? head_v_less2 : head_u_less2, head_u_less2};
-    wire [6:0]  ring1_limit = pending_limit - {2'd0, ring1_q[7:3]};
+    wire [6:0]  ring1_limit = pending_limit - {2'd0, ring1_end_slot[7:3]};
 
     // patch and ring state
     reg        in_patch;
     reg        quad;
     reg [15:0] tag;
     reg [5:0]  last_ring;
-    reg [5:0]  ring_q;
-    reg [6:0]  pair_q;
+    reg [5:0]  ring;
+    reg [6:0]  pair;
 
     // used rows, registered to shorten the admission path
     reg [7:0] used;
@@ -139,7 +139,7 @@ module tpa_distributor_decode (
     reg [27:0] current_edge;
     reg [1:0]  current_kind;
     reg [6:0]  current_last_pair;
-    reg [4:0]  current_span;
+    reg [4:0]  current_span_less1;
     reg [6:0]  current_limit;
     reg [6:0]  current_base;
 
@@ -147,7 +147,7 @@ module tpa_distributor_decode (
     reg [27:0] next_edge;
     reg [1:0]  next_kind;
     reg [6:0]  next_last_pair;
-    reg [7:0]  next_q;
+    reg [7:0]  next_end_slot;
     reg [6:0]  next_limit;
 
     // previous ring
@@ -157,45 +157,45 @@ module tpa_distributor_decode (
     // ring after next, stepped from the next ring
     wire [6:0] next_edge0 = next_edge[6:0];
     wire [6:0] next_edge1 = next_edge[13:7];
-    wire [2:0] next_r8 = ring_q[2:0] + 3'd1;
-    wire [2:0] after_r8 = ring_q[2:0] + 3'd2;
-    wire       next_r8_wrap = next_r8 == 3'd7;
+    wire [2:0] next_first_bank = ring[2:0] + 3'd1;
+    wire [2:0] after_first_bank = ring[2:0] + 3'd2;
+    wire       next_first_bank_wraps = next_first_bank == 3'd7;
     wire [5:0] next_half = next_edge0[6:1];
-    wire [7:0] normal_q = next_q - {4'd0, next_r8_wrap, 1'b0, 1'b1, quad};
+    wire [7:0] normal_end_slot = next_end_slot - {4'd0, next_first_bank_wraps, 1'b0, 1'b1, quad};
     wire [6:0] normal_last = next_last_pair - {4'd0, quad, ~quad, ~quad};
-    wire [7:0] line_q = next_r8_wrap ? {2'd0, next_half - 6'd1} : {2'd0, next_half} + {5'd0, next_r8};
+    wire [7:0] line_end_slot = next_first_bank_wraps ? {2'd0, next_half - 6'd1} : {2'd0, next_half} + {5'd0, next_first_bank};
 
     reg [1:0] after_kind;
-    reg [7:0] after_q;
+    reg [7:0] after_end_slot;
     reg [6:0] after_last_pair;
 
     always @(*) begin
         if (quad ? next_edge1 == 7'd2 && next_edge0 == 7'd2 : next_edge0 == 7'd2) begin
             after_kind = RING_POINT;
-            after_q = {5'd0, after_r8};
+            after_end_slot = {5'd0, after_first_bank};
             after_last_pair = 7'd0;
         end else if (quad && next_edge1 == 7'd2) begin
             after_kind = RING_LINE;
-            after_q = line_q;
+            after_end_slot = line_end_slot;
             after_last_pair = {1'b0, next_half - 6'd1};
         end else begin
             after_kind = RING_NORMAL;
-            after_q = normal_q;
+            after_end_slot = normal_end_slot;
             after_last_pair = normal_last;
         end
     end
 
     wire [27:0] after_edge = {quad ? next_edge[27:21] - 7'd2 : 7'd0, next_edge[20:14] - 7'd2, next_edge1 - 7'd2, next_edge0 - 7'd2};
-    wire [6:0]  after_limit = limit_base - {2'd0, after_q[7:3]};
+    wire [6:0]  after_limit = limit_base - {2'd0, after_end_slot[7:3]};
 
     // the used count misses an allocation made at the last edge, so no ring is admitted in the cycle after one
     reg        allocated;
 
     // pair beat
-    wire       first = pair_q == 7'd0;
-    wire       last = pair_q == current_last_pair;
-    wire       final_ring = ring_q == last_ring;
-    wire       stitch = ring_q != 6'd0;
+    wire       first = pair == 7'd0;
+    wire       last = pair == current_last_pair;
+    wire       final_ring = ring == last_ring;
+    wire       stitch = ring != 6'd0;
     wire       interior = final_ring && current_kind == RING_NORMAL;
     wire [1:0] job_count = {1'b0, stitch} + {1'b0, interior};
     wire       admit = !allocated && used <= {1'b0, current_limit};
@@ -206,31 +206,31 @@ module tpa_distributor_decode (
     assign beat_take = beat_valid && (!pair_beat || !in_patch || pair_ready);
 
     // row write
-    reg  [2:0] bank_q;
-    reg  [7:0] row_q;
+    reg  [2:0] following_bank;
+    reg  [7:0] following_row;
 
-    wire [2:0] bank = first ? ring_q[2:0] : bank_q;
-    wire [7:0] row = first ? write_ptr : row_q;
-    wire       extra = final_ring && quad && current_kind == RING_NORMAL && !current_edge[0] && pair_q == {1'b0, current_edge[6:1]};
+    wire [2:0] bank = first ? ring[2:0] : following_bank;
+    wire [7:0] row = first ? write_ptr : following_row;
+    wire       reread = final_ring && quad && current_kind == RING_NORMAL && !current_edge[0] && pair == {1'b0, current_edge[6:1]};
     wire [1:0] base_count = (!stitch || current_kind == RING_POINT) ? 2'd1 : 2'd2;
 
     assign write_valid = pair_take;
     assign write_bank = bank;
     assign write_row = row;
-    assign write_count = base_count + {1'b0, extra};
+    assign write_count = base_count + {1'b0, reread};
     assign write_data = beat_data[127:0];
 
     always @(posedge clk) begin
         if (pair_take) begin
-            bank_q <= bank + 3'd1;
-            row_q <= row + {7'd0, bank == 3'd7};
+            following_bank <= bank + 3'd1;
+            following_row <= row + {7'd0, bank == 3'd7};
         end
     end
 
     // jobs
     wire [6:0]  current_base_now = first ? write_ptr[6:0] : current_base;
-    wire [95:0] stitch_job = {current_kind, current_edge, ring_q[2:0], current_base_now, previous_edge, ring_q[2:0] - 3'd1, previous_base, tag, quad, 1'b0};
-    wire [95:0] interior_job = {2'd0, 28'd0, 3'd0, 7'd0, current_edge, ring_q[2:0], current_base_now, tag, quad, 1'b1};
+    wire [95:0] stitch_job = {current_kind, current_edge, ring[2:0], current_base_now, previous_edge, ring[2:0] - 3'd1, previous_base, tag, quad, 1'b0};
+    wire [95:0] interior_job = {2'd0, 28'd0, 3'd0, 7'd0, current_edge, ring[2:0], current_base_now, tag, quad, 1'b1};
 
     assign push_first = pair_take && last && (stitch || interior);
     assign push_second = pair_take && last && stitch && interior;
@@ -250,23 +250,23 @@ module tpa_distributor_decode (
         if (!rst_n) begin
             write_ptr <= 8'd0;
             in_patch <= 1'b0;
-            ring_q <= 6'd0;
-            pair_q <= 7'd0;
+            ring <= 6'd0;
+            pair <= 7'd0;
         end else if (header_beat) begin
             in_patch <= 1'b1;
-            ring_q <= 6'd0;
-            pair_q <= 7'd0;
+            ring <= 6'd0;
+            pair <= 7'd0;
         end else if (pair_take) begin
             if (first) begin
-                write_ptr <= write_ptr + {3'd0, current_span} + 8'd1;
+                write_ptr <= write_ptr + {3'd0, current_span_less1} + 8'd1;
             end
             if (!last) begin
-                pair_q <= pair_q + 7'd1;
+                pair <= pair + 7'd1;
             end else if (final_ring) begin
                 in_patch <= 1'b0;
             end else begin
-                ring_q <= ring_q + 6'd1;
-                pair_q <= 7'd0;
+                ring <= ring + 6'd1;
+                pair <= 7'd0;
             end
         end
     end
@@ -280,12 +280,12 @@ module tpa_distributor_decode (
             current_edge <= {head_edge3, head_edge2, head_edge1, head_edge0};
             current_kind <= RING_NORMAL;
             current_last_pair <= ring0_last_pair;
-            current_span <= ring0_span;
+            current_span_less1 <= ring0_span_less1;
             current_limit <= ring0_limit;
             next_edge <= ring1_edge;
             next_kind <= ring1_kind;
             next_last_pair <= ring1_last_pair;
-            next_q <= ring1_q;
+            next_end_slot <= ring1_end_slot;
             next_limit <= ring1_limit;
         end else if (pair_take) begin
             if (first) begin
@@ -297,12 +297,12 @@ module tpa_distributor_decode (
                 current_edge <= next_edge;
                 current_kind <= next_kind;
                 current_last_pair <= next_last_pair;
-                current_span <= next_q[7:3];
+                current_span_less1 <= next_end_slot[7:3];
                 current_limit <= next_limit;
                 next_edge <= after_edge;
                 next_kind <= after_kind;
                 next_last_pair <= after_last_pair;
-                next_q <= after_q;
+                next_end_slot <= after_end_slot;
                 next_limit <= after_limit;
             end
         end
@@ -312,16 +312,16 @@ module tpa_distributor_decode (
     wire [5:0] beat_ring = beat_data[134:129];
     wire [6:0] beat_pair = beat_data[141:135];
     wire [8:0] threshold = 9'd127 - {2'd0, limit_base};
-    wire [8:0] used_after = {1'b0, used} + {4'd0, current_span} + 9'd1 + threshold;
+    wire [8:0] used_after = {1'b0, used} + {4'd0, current_span_less1} + 9'd1 + threshold;
 
     always @(posedge clk) begin
         if (rst_n) begin
             if (pair_beat) begin
                 assert (in_patch) else $error("point pair outside a patch");
-                assert (!in_patch || (beat_ring == ring_q && beat_pair == pair_q)) else $error("beat for ring %0d pair %0d, expected ring %0d pair %0d", beat_ring, beat_pair, ring_q, pair_q);
+                assert (!in_patch || (beat_ring == ring && beat_pair == pair)) else $error("beat for ring %0d pair %0d, expected ring %0d pair %0d", beat_ring, beat_pair, ring, pair);
             end
             if (pair_take && first) begin
-                assert (used_after <= 9'd128) else $error("free space below the threshold after allocating %0d rows", current_span + 5'd1);
+                assert (used_after <= 9'd128) else $error("free space below the threshold after allocating %0d rows", current_span_less1 + 5'd1);
             end
         end
     end
