@@ -9,7 +9,7 @@ module tpa_distributor_free (
     output reg  [7:0]  oldest_ptr
 );
 
-    // a ring stays in flight for six cycles after its allocation, one more than its first write needs to show in fr_live_q
+    // a ring stays in flight for six cycles after its allocation, because its first write takes four to show in fr_live_q (five if a bank registers fr_live once more), and one cycle is kept spare
     localparam INFLIGHT_CYCLES = 6;
 
     integer bank;
