@@ -1,0 +1,692 @@
+Jadraque-TPA specification
+==========================
+
+Jadraque-TPA is the tessellation-output primitive assembler of one geometry cluster. It takes
+the tessellator's stream of domain points, two points per beat, and returns four streams of
+triangles. Points are written into eight banks of two-port SRAM. Four walkers read them back ring
+by ring and stitch each pair of neighbouring rings into triangles, and a request and return
+crossbar joins the walkers to the banks. The GPU carries six of these blocks, one per cluster.
+
+The block runs on one clock, ``clk``, at 1.0 GHz in the functional mode and at 100 MHz in scan
+shift. It is built in ASAP7 on two levels. The bank partition ``tpa_bank`` is hardened once and
+placed eight times, and the top ``jadraque_tpa`` holds the distributor, the walkers, the crossbar,
+the reset synchronizer and the clock trunk. Ports and formats are given in the interface
+specification.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Top module and sign-off configuration
+     - ``jadraque_tpa``
+   * - Partition module and sign-off configuration
+     - ``tpa_bank``, instances ``u_bank0`` to ``u_bank7``
+   * - Walkers
+     - ``tpa_walker``, instances ``u_walker0`` to ``u_walker3``
+   * - Other top units
+     - ``tpa_distributor`` (``u_distributor``), ``tpa_crossbar`` (``u_crossbar``),
+       ``tpa_reset_sync`` (``u_reset_sync``)
+   * - SRAM macro and its wrapper
+     - ``fakeregfile_128x64`` (ASAP7 platform), ``tpa_sram``
+   * - Clock gate wrapper
+     - ``tpa_clock_gate`` (ICGx1_ASAP7_75t_R with SE tied low)
+   * - Clock
+     - port ``clk``, SDC clock ``core_clk`` at every level
+   * - Reset
+     - ``rst_n``, active low, asynchronous at the block pin and synchronous at the partition pin
+   * - Modes
+     - ``func`` (1.0 ns) and ``shift`` (10 ns), each with its own SDC
+   * - Corners
+     - SS (0.63 V, 100 C) with maximum RC, TT, and FF with minimum RC
+   * - Sizing parameter
+     - ``QUEUE_DEPTH``, request queue depth per walker in each bank, 4 to 12, planned 8
+
+``QUEUE_DEPTH`` is a parameter of ``tpa_bank`` and ``tpa_walker`` with a default of 8 and is never
+overridden at an instance.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Unit
+     - Level
+     - Contents
+   * - Distributor
+     - top
+     - Input register and skid, beat decode, header state, ring geometry and reference counts, row
+       allocator with admission, write fan-out to the eight banks through the same number of
+       pipeline stations for every bank, job dispatch, configuration
+   * - Bank (x8)
+     - partition
+     - Two ``fakeregfile_128x64`` behind ``tpa_sram``, one request queue of ``QUEUE_DEPTH`` entries
+       per walker, one-cycle grant with the SRAM read issue, a reference count and a live bit per
+       row, write pointer W_b, free pointer F_b, return register
+   * - Walker (x4)
+     - top
+     - Job queue of two descriptors, fetch sequencer with per-bank credits, request register,
+       reorder buffer of 8 rows, step machine with the reuse store, output register with a
+       two-entry skid buffer
+   * - Crossbar
+     - top
+     - Request fan-out from four walkers to eight banks, turn counter, return multiplexers
+   * - Reset synchronizer
+     - top
+     - Two-stage synchronizer for ``rst_n``
+
+Data flow
+---------
+
+Beats and rings
+~~~~~~~~~~~~~~~
+
+A patch arrives as a header beat followed by the point pairs of ring 0, ring 1 and so on up to
+the innermost ring K. Every ring is sent in pair order m = 0, 1, 2 and so on, and a pair beat
+carries the points at ring positions 2m (point A) and 2m+1 (point B). A ring with an odd point
+count ends with a beat whose point B is marked invalid, and a beat never spans two rings.
+Configuration and reserved beats may come between any two beats. A point record is 64 bits and is
+copied without being looked into.
+
+Ring geometry
+~~~~~~~~~~~~~
+
+The ring geometry follows from the header alone. Positions run around a ring from corner 0, edge
+after edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 30 30
+
+   * - Domain
+     - Innermost ring K
+     - Ring 0 edges
+     - Ring k (k >= 1) edges
+   * - Triangle, inside n
+     - floor(n/2), 0 when n = 1
+     - (e0, e1, e2)
+     - every edge n - 2k
+   * - Quad, inside U >= V
+     - floor(V/2)
+     - (e0, e1, e2, e3)
+     - (U - 2k, V - 2k, U - 2k, V - 2k)
+
+A ring is one of three kinds. A normal ring is a closed loop of S points, S being the sum of its
+edges, and corner e lies at the sum of the edges before e. A quad ring with V - 2k = 0 and
+U - 2k = L > 0 is a line of L + 1 points at positions 0 to L. A ring whose edges are all zero is a
+single centre point. A ring of p points takes P = ceil(p/2) beats.
+
+The innermost ring encloses area when it is normal. This happens for a triangle ring with edges
+(1, 1, 1) and for a quad strip with edges (a, 1, b, 1), where a = b except in a single-ring patch,
+which has a = e0 and b = e2. The tessellator guarantees that n = 1 occurs only with all outer
+edges 1, that U >= V >= 1, and that outer edges 1 and 3 are 1 when V = 1.
+
+Storage mapping
+~~~~~~~~~~~~~~~
+
+A pair is stored as one row of a bank, point A in SRAM A (row bits [63:0]) and point B in SRAM B
+(bits [127:64]). Pair m of ring r is stored in
+
+* bank (m + r) mod 8,
+* row (base_r + (m + (r mod 8)) div 8) mod 128.
+
+A ring takes span = (P - 1 + (r mod 8)) div 8 + 1 rows from base_r in every bank, although some
+banks leave the first or the last of them unused. Starting each ring one bank further on keeps
+the first outer and the first inner read of a stitch in different banks. The block stores
+8 x 128 x 2 = 2,048 points.
+
+Jobs
+~~~~
+
+A patch gives the following jobs, in this order:
+
+* stitch(r - 1, r) for r = 1 to K, with ring r - 1 as the outer and ring r as the inner ring,
+  dispatched when the last beat of ring r is accepted,
+* interior(K) if ring K encloses area, dispatched when the last beat of ring K is accepted, after
+  stitch(K - 1, K).
+
+Jobs are given to the enabled walkers in strict round robin. The distributor keeps the number of
+the walker that received the last job (3 after reset) and gives the next job to the next enabled
+walker after it. If that walker's job queue (two entries) is full, the distributor stalls and
+``tess_ready`` is low until the queue has room. The triangle sequence of every walker therefore
+follows from the input stream alone, and the testbench checks it triangle by triangle.
+
+Stitch rule
+~~~~~~~~~~~
+
+A row is a list of s + 1 points with s segments (s >= 0). An outer row O of so segments is
+stitched with an inner row I of si segments in so + si steps, starting with o = 0 and i = 0::
+
+    repeat so + si times
+        if (2o + 1) * si <= (2i + 1) * so
+            emit (O[o], O[o+1], I[i]);  o = o + 1      outer step
+        else
+            emit (O[o], I[i+1], I[i]);  i = i + 1      inner step
+
+In incremental form D starts at so - si, an outer step is taken while D >= 0 and subtracts 2si,
+and an inner step adds 2so.
+
+A stitch job takes the edges e = 0 to E - 1 in order (E = 3 for a triangle, 4 for a quad) and
+stitches outer row e of ring r - 1 with inner row e of ring r. The rows are:
+
+* row e of a normal ring, positions c[e] to c[e] + s[e], where position S is position 0,
+* the inner rows of a line, points 0 to L on edge 0, point L alone on edge 1, points L down to 0
+  on edge 2 and point 0 alone on edge 3,
+* the inner row of a point, point 0 with no segments on every edge.
+
+An interior job on ring K is one stitch of row A, positions 0 to a, as the outer row, with row B,
+positions S - 1 down to a + 1, as the inner row. For the triangle ring (1, 1, 1), a = 1 and b = 0,
+so row A is positions 0 and 1 and row B is position 2. For a strip (a, 1, b, 1), S = a + b + 2. A
+job makes the sum of so + si over its rows in triangles, and every triangle carries the patch tag
+of its patch.
+
+Reads and reference counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A walker reads one pair, one bank row, per request, in exactly the order in which it first uses
+the pairs.
+
+* At the start of a job it reads pair 0 of the outer row, then the first pair of the inner row
+  (pair 0, or pair (S - 1) div 2 for row B of an interior job).
+* At each step, when the advancing row enters a point whose pair is not the row's current pair,
+  it reads that pair. A step makes at most one read.
+* Position S of a normal ring is position 0. The first point of every ring is kept in the reuse
+  store at the start of the job and is never read again.
+* A line is read twice, in rising pair order along edge 0 and in falling order along edge 2.
+  Edge 2 starts by reading the pair that holds point L again, although it was the last one read,
+  and this read comes before any read of the first step of edge 2. Edges 1 and 3 read nothing.
+* A point is read once, at the start of the job, and serves every edge.
+
+Every pair of each row of a job is therefore read once, with two exceptions. A line is read twice
+per pair, and in the interior job of a strip with an even a, the pair that holds positions a and
+a + 1 is read twice (for row A and for row B).
+
+Every granted read releases its row once, and no release flag is carried. The count written with a
+row is the number of reads that will be made of it::
+
+    count = (r < K ? 1 : 0)                                   outer of stitch(r, r+1)
+          + (r >= 1 ? (ring r is a line ? 2 : 1) : 0)         inner of stitch(r-1, r)
+          + (r == K and ring K encloses area
+               ? 1 + (a even and m == a/2 ? 1 : 0) : 0)       interior(K)
+
+Counts lie between 1 and 3 and take 2 bits. One count is kept per row, because both slots of a row
+are always read together.
+
+Allocation and admission
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The distributor keeps an 8-bit write pointer W (row and wrap bit), 0 after reset. A ring is
+allocated at its first beat with base_r = W[6:0], and W then advances by the span. It is admitted
+only when free >= span + threshold, where
+
+::
+
+    free = 128 - max( (W - F_b) mod 256 over the banks b with fr_live = 1,
+                      (W - base) mod 256 over the bases still in flight )
+
+With no live bank and nothing in flight, free is 128. While a ring is not admitted, ``tess_ready``
+is low.
+
+A base is in flight for D cycles after its allocation. The distributor obtains the in-flight term
+as W less the value that W had D cycles earlier, which is the oldest base allocated within the
+window. D covers the time from an allocation until its first write shows in the distributor's
+copy of ``fr_live``, with one cycle spare.
+
+Each bank keeps a write pointer W_b (the last row written plus one) and a free pointer F_b, both
+8 bits and 0 after reset. A row is live from its write until its count reaches zero. Each cycle
+F_b advances by one while F_b differs from W_b and row F_b[6:0] is not live. A write that reaches a
+bank with F_b = W_b, which holds no live row, also loads F_b with the written row and its wrap bit.
+Without this load, a bank that received no write while W moved on by 128 to 255 rows would stop
+F_b on the first new row with the wrap bit of the previous lap (see Protocol models). The bank
+reports ``fr_ptr`` = F_b and ``fr_live`` = (F_b != W_b). Rows can therefore free out of order
+within a bank while allocation stays a ring buffer, and a full, empty or wrapped buffer is told
+apart by the wrap bit and the live flag.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition. The ``wr_`` and ``rq_`` inputs are
+captured in port registers, and the outputs come from registers.
+
+* A write in the ``wr_`` port register is written to both SRAMs at the next edge. The same edge sets
+  the row's live bit, loads its count from ``wr_count`` and sets W_b to ``wr_row`` + 1.
+* A request in the ``rq_`` port register enters its walker's queue at the next edge, in the lowest
+  free slot. It can be granted in the cycle in which it is in the port register.
+* The grant makes one read per cycle. Candidates are the unread entries whose row is live,
+  including those in the port register. The walker whose return turn comes next is taken first,
+  then the following walkers in cyclic order, and within a walker the lowest slot wins (a
+  port-register entry counts as the lowest free slot). The grant drives the address and read
+  enable of both SRAMs, which capture them at the next edge. That edge also decrements the row's
+  count and clears its live bit when the count reaches zero.
+* The read data appear after that edge. The return register loads, for the walker whose turn it
+  is, the lowest-numbered entry holding data. If there is none and the SRAM output belongs to that
+  walker, the SRAM output goes straight into the return register. Otherwise the SRAM output is
+  stored in its entry. An entry is freed when it loads the return register.
+* The turn input ``rt_turn`` is registered. With t_q its registered value, the return register
+  loaded at the end of the cycle serves walker t_q, and the grant in that cycle prefers walker
+  t_q + 1.
+* A read and a write of the same row in one cycle return the old record and release it, and the
+  write completes. The protocol never does this, and only the bank testbench drives it.
+
+The bank asserts that a write lands only on a row whose count is zero after that cycle's release,
+that no count underflows, that no unwritten row is granted and that no request enters a full
+queue.
+
+Walker and crossbar
+~~~~~~~~~~~~~~~~~~~
+
+The fetch sequencer runs a copy of the step decision ahead of the step machine to produce the
+read order above, and may run into the next job while the step machine finishes the current one.
+It issues at most one request per cycle, and only with a credit for the bank (``QUEUE_DEPTH`` per
+bank, returned when a return from that bank reaches the walker) and a free reorder-buffer row. The
+tag of a request is the index of its reorder-buffer row, which is allocated in order. Because the
+row is reserved at the request, a return is never refused, even while the triangle stream is
+stalled. The step machine makes one decision per cycle and emits one triangle per cycle when its
+data and the output have room.
+
+The crossbar's turn counter T (2 bits, 0 after reset) advances every cycle. In cycle T, the return
+register of bank b serves walker (T + b) mod 4, so walker w receives from banks (w - T) mod 4
+(lane 0) and (w - T) mod 4 + 4 (lane 1). Each lane is a 4:1 multiplexer selected by T, and the
+walker registers its lanes. ``rt_turn`` of every bank is driven one cycle ahead to allow for the
+bank's input register. The request fan-out is wiring only.
+
+Configuration
+-------------
+
+A configuration beat carries the walker enables and the reclamation threshold. After reset all
+four walkers are enabled and the threshold is 0. A packet takes effect at the next patch header,
+so the patch in progress keeps the old setting. A packet whose enables are all zero is ignored as
+a whole, and a threshold above 94 rows is clamped to 94. A walker that is disabled finishes the
+jobs it already holds. Each of these rules keeps a setting from stopping the stream in a way that
+only a reset could undo.
+
+Reset
+-----
+
+``rst_n`` is asserted low and is asynchronous at the block pin. The synchronizer asserts the
+internal reset at once and releases it two edges after the pin rises. The top registers the
+synchronized reset once more for the banks, and each bank registers it again inside, so the banks
+leave reset two cycles after the top logic. The first write reaches a bank port no earlier than
+three cycles after the first beat is accepted, which is later than that.
+
+A reset returns every register that needs one to its reset state. Every row is free, every queue
+is empty, F_b = W_b = 0, W = 0, the return registers are empty, the turn counter is 0, the walkers
+hold no job and the configuration returns to its reset values. Point data and triangles in flight
+are lost, and the stream restarts with a patch header. Datapath registers are not reset.
+
+No port accepts a transfer while the logic behind it is in reset. ``tess_ready`` and every
+``triN_valid`` are low from the assertion of ``rst_n`` until the internal reset is released, and a
+partition takes no ``wr_`` or ``rq_`` transfer while it is in reset. The block has one clock
+domain, so a reset of that domain alone is the reset of the whole block.
+
+Scan
+----
+
+The scan ports are declared in the RTL and the flow inserts the chains. Each partition has four
+chains, and its ``scan_out`` is tied to 0 in the RTL. Block chain c (0 to 15) enters bank c mod 8
+on chain 2 (c div 8), leaves it into chain 2 (c div 8) + 1 of the same bank, and drives
+``scan_out[c]``. The flow adds the top's own flops to the chains. No chain ends on the first stage
+of a synchronizer.
+
+Latency
+-------
+
+Without contention, a read takes the following edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Event
+   * - 0
+     - Walker request register loads
+   * - 1
+     - Bank ``rq_`` port register loads
+   * - 2
+     - Both SRAMs capture the row address granted in the cycle before
+   * - 3 to 6
+     - Bank return register loads at the walker's turn, after 0 to 3 cycles of wait
+   * - 4 to 7
+     - Walker reorder buffer loads
+
+Request to data is therefore 4 to 7 cycles for every bank, against the limit of 9. The two spare
+cycles are held for one pipeline station in each direction on the farthest banks, if flat timing
+needs them. A station is then added to every bank alike, or the ``rt_turn`` of a bank with a
+return station is advanced by one cycle, so that every walker still receives from exactly two
+banks in each cycle.
+
+A job's first outer request loads the request register at edge A + 3 on an idle walker and the
+first inner request at edge A + 4, where A is the edge at which the beat that dispatches the job
+is accepted. The distributor decodes and allocates at A + 1 and loads the walker's job queue at
+A + 2. The contract that the testbench measures is given in the interface specification.
+
+Throughput
+----------
+
+A walker makes at most one triangle per cycle, so the block peaks at four. The input stream of two
+points per cycle limits small patches (factor-8 quads to about 3.0 triangles per cycle), so the
+sustained figure is stated for a mix of larger patches. The workload is the following sequence,
+repeated 40 times:
+
+* quad 16 x 16,
+* triangle 15,
+* quad 24 x 12,
+* triangle 9,
+* quad 8 x 8.
+
+Every outer edge is drawn uniformly within a quarter of the inside factor along it (U on edges 0
+and 2, V on edges 1 and 3). The stream carries no configuration or reserved beat, ``tess_valid``
+is always high and every ``triN_ready`` is always high. The sustained figure must be at least 2.75
+triangles per cycle at ``QUEUE_DEPTH`` = 8, and the testbench prints it as
+``FIGURE triangles_per_cycle``. The measured figure is entered in the README at RTL freeze.
+
+Floorplan
+---------
+
+The eight partitions stand in two columns of four, with the top's logic in a vertical band
+between them. The left column is placed R0 with its crossbar edge facing east, and the right
+column MY with the same edge facing west, so all eight face the band. Mirroring keeps the routing
+directions and the M6 power straps of the partition unchanged, which a rotation would not.
+
+The tessellator pins and ``clk`` are on the north edge above the band, and the triangle pins on
+the south edge below it. The distributor sits at the north end of the band. The walkers and the
+crossbar sit in its middle, level with the boundary between the second and third rows of
+partitions, and the triangle output stages lie towards its south end. The channels between the
+partitions of a column carry no cells and are 4 um wide, against the limit of 12 um for a plain
+top channel.
+
+Inside a partition both SRAMs stand on the outer edge, one above the other, with their pin edges
+facing the logic and the crossbar edge. The request queues and the grant lie between the SRAM pins
+and the port edge, and the reference counts next to the SRAMs. The partition's signal pins are on
+its crossbar edge, with ``clk`` in the middle of it.
+
+Clock
+-----
+
+``clk`` enters at the north edge and runs down a trunk in the middle of the band. A tap at each
+row of partitions drives the two partition clock pins and the top's local trees. The SRAM clock
+pins join the register tree of their partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Insertion delay
+     - Budget
+   * - Partition clock pin to any flop or SRAM (limit)
+     - 350 ps
+   * - Partition clock pin to any flop or SRAM (target)
+     - 250 ps
+   * - Block pin to a partition clock pin (trunk)
+     - 200 ps
+   * - Block pin to any flop or SRAM (limit)
+     - 595 ps
+   * - Top flops against the partitions' flops
+     - -50 ps to +45 ps
+
+The partitions' flops arrive at about 450 ps. The top's own flops are balanced to them within the
+window above, because most top paths start or end in a partition.
+
+Power
+-----
+
+Partitions carry their grid on M1, M2, M5 and M6, with the supply pins on M6. The top builds its
+grid from M7 straps over the partitions' M6 pins and from M8 and M9, which carry power only.
+
+The static IR-drop limit of 2% per rail is shared out as 0.6% inside a partition and 1.4% in the
+top, because the drops of the two levels add. Each SRAM is taken at 1.5 mW. The SRAM wrapper gates
+the read clock with the grant and the write clock with the write valid. The Liberty charges
+2.7 pJ per cycle on each SRAM clock, so an SRAM with both clocks running free would draw 5.4 mW,
+and gating brings this to about 0.85 mW at the sustained rate (an estimate, resting on the
+typical-only SRAM view).
+
+Layers and timing
+-----------------
+
+Partitions route signals on M1 to M6 and the top on M1 to M7.
+
+The period is 1.0 ns at SS with 5% OCV, 30 ps of setup and 10 ps of hold uncertainty, and hold is
+also checked at FF. Scan shift runs at 10 ns. Tessellator ports have 400 ps and triangle ports
+500 ps outside the block, counted from the mean clock arrival at the port registers, because the
+cluster's neighbours balance to the same trunk. Scan ports have 40% of the period in both modes.
+SLVT cells may make up at most 25% of the cells.
+
+The bank's grant with its SRAM read issue and the walker's step decision are loops that cannot be
+pipelined, and each must close in one cycle within the SLVT share.
+
+The SRAM view is typical only, and sign-off derates it by 10% to 240 ps clock to output and 55 ps
+setup. The SRAM paths are designed to 315 ps clock to output and 73 ps setup, as derived below,
+and every figure that rests on these values is an estimate.
+
+Derivation of sizes and margins
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Derivation
+   * - Partition core, 100 x 72 um
+     - 22,000 cells at 0.15 um2 give 3,300 um2 of standard cells, and at 52% utilization they
+       need 6,350 um2. The two SRAMs (8.36 x 33.6 um each, 562 um2 together) and their keep-outs
+       bring the core to about 7,100 um2. A height of 72 um holds the two SRAMs stacked
+       (67.2 um).
+   * - Band width, 50 um
+     - Each partition has 339 signal ports (``wr_`` 139, ``fr_`` 9, ``rq_`` 44, ``rt_`` 136,
+       clock, reset and scan 11), 2,712 in all. The widest cross-section of the band, level with
+       the fourth row, carries about 1,500 vertical wires: the 840 triangle signals, the ``rq_``
+       and ``rt_`` buses of the two fourth-row partitions (2 x 180) and their ``wr_`` and ``fr_``
+       buses (2 x 148). The vertical layers M3, M5 and M7 give 64 tracks per um. With half of them
+       left to the cells' own wiring and the power straps, 1,500 wires need 47 um. The band's
+       cells would fit in less.
+   * - Die, 256 x 306 um
+     - Width 2 x 100 + 50 and height 4 x 72 + 3 x 4, with 3 um of margin on every side. The
+       aspect ratio is 306 / 256 = 1.20, against the limit of 1.25.
+   * - Row budget, 128 rows
+     - The largest ring, the outer ring of a quad with 64 segments on each edge, has 256 points
+       (128 pairs) and spans at most (127 + 7) div 8 + 1 = 17 rows. Four walkers on consecutive
+       ring pairs hold five rings and the distributor writes a sixth, 6 x 17 = 102 rows.
+   * - Threshold clamp, 94 rows
+     - 128 - 2 x 17. The ring that waits for its next stitch and the ring being admitted always
+       fit beside the largest threshold, so no threshold can stop the stream.
+   * - SRAM margins (estimate)
+     - The kit's flops are 1.45 times slower at SS than at TT. The SRAM view's typical figures
+       (218 ps and 50 ps before the 10% derate) scale to 315 ps clock to output and 73 ps setup.
+       Against the derated 240 ps and 55 ps, SRAM output paths keep 75 ps and SRAM input paths
+       20 ps of slack at SS beyond sign-off's figure.
+   * - Insertion budget, 595 ps
+     - 200 ps of trunk, 350 ps inside a partition at its limit and the +45 ps edge of the balance
+       window give 595 ps. With the 250 ps target, the worst flop is at 495 ps.
+   * - SRAM power for IR drop
+     - 16 SRAMs at 1.5 mW are 24 mW, against 86 mW with free-running clocks.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered inside the partition, so the inside's share of each path is
+small and the top keeps most of the cycle. The budgets are given below, as input and output
+delays in the partition's ``func`` constraints, and are checked against flat timing with extracted
+parasitics across both levels.
+
+.. list-table:: Partition port budgets (figures entered with the partition constraints)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Port group
+     - Direction
+     - Delay outside the partition
+     - Path inside the partition
+   * - ``wr_valid``, ``wr_row``, ``wr_count``, ``wr_data``
+     - in
+     - open
+     - open
+   * - ``rq_valid``, ``rq_row``, ``rq_tag``, ``rt_turn``
+     - in
+     - open
+     - open
+   * - ``rst_n``
+     - in
+     - open
+     - open
+   * - ``fr_ptr``, ``fr_live``
+     - out
+     - open
+     - open
+   * - ``rt_valid``, ``rt_walker``, ``rt_tag``, ``rt_data``
+     - out
+     - open
+     - open
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 40% of the period
+     - open
+
+Sizes after the first synthesis
+-------------------------------
+
+The planned sizes are listed below. The first synthesis counts each unit with ``QUEUE_DEPTH`` = 8,
+and the plan is corrected where a count stays off. Utilization is the synthesized standard-cell
+area over the partition core less the SRAM footprints. If the partition's standard-cell area
+comes out below about 3,150 um2, the stacked SRAMs make the columns too tall, so the SRAMs go side
+by side and the partition becomes wider and lower, keeping the die within 1.25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Planned
+     - After the first synthesis
+   * - Cells per partition
+     - 22,000
+     - open
+   * - Standard-cell area per partition
+     - 3,300 um2
+     - open
+   * - Cells at the top
+     - 19,000 to 25,000 (first estimate 16,000)
+     - open
+   * - Partition core
+     - 100 x 72 um
+     - open
+   * - Die
+     - 256 x 306 um
+     - open
+
+The top's first estimate of 16,000 cells left out most of the walkers' reorder buffers, reuse
+stores and output skid registers.
+
+Protocol models
+---------------
+
+The slot reclamation and credit protocol between the distributor, the banks and the walkers is
+checked in Murphi with two models in ``model/murphi``, run by ``make model`` with Rumur. Both run
+at the smallest size at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - ``messages.m``
+     - 2 banks, 2 walkers, 4 rows per bank, queue depth 1, reorder buffer of 2, one job per walker,
+       patches of up to two rings of up to two pairs
+     - 4,565,464
+     - 95 s
+   * - ``bank_pipeline.m``
+     - one bank, 2 walkers, 3 rows, queue depth 2, 2 tags per walker, counts 1 and 2
+     - 503,156
+     - 139 s
+
+The times were measured on two threads. ``messages.m`` treats every transfer between the units as a
+message and fails on a message that its receiver does not expect. It checks that no row is written
+while live, that every read returns the record of its own ring and pair, that the walker files
+returns by tag and uses them in order, that credits match the outstanding requests, and that no
+state is reached in which nothing can move. ``bank_pipeline.m`` models one bank cycle by cycle with
+the ``rq_`` and ``wr_`` port registers, the queues, the grant with its live-bit check and count
+decrement, the return register with its bypass and turns, the counts, the live bits and both
+pointers. Its environment allocates rows under the admission rule, writes them up to one cycle late
+and requests them in any order, ahead of their write as well. It checks the bank's assertions, the
+data and tag of every return, that the live rows lie between F_b and W_b, that F_b stays within one
+lap of the allocator, and that every request can still return.
+
+The bank model found one fault. A bank that receives no write while W moves on by 128 to 255 rows
+keeps F_b = W_b from its last write. When a write reaches it again, F_b walks to the first live
+row and stops there with the wrap bit of the previous lap, so ``fr_ptr`` lies more than 128 rows
+behind W. Admission then fails until that row frees, which can need the next ring and so never
+happens, or it passes wrongly when free is computed without a sign. A stream of single-triangle
+patches, which use banks 0 and 1 only, followed by a patch whose ring 0 reaches bank 7, gives the
+case at full size. The fix is the load of F_b on a write to a bank without a live row, given under
+Allocation and admission. The counterexample is a testbench case.
+
+The following was decided in writing the models and is left out of them:
+
+* Pointers are kept relative to the distributor's write pointer, so that states that differ only
+  by a rotation of the rows are stored once.
+* The message model has no time. Its in-flight base is held from a ring's allocation until the
+  last write of the ring has reached its bank, where the RTL holds it for D cycles. At full size
+  the fixed window is enough, because W cannot move on by 128 - 2 x 17 rows before a write issued
+  in that window is visible. In the bank model no window length between 1 and 3 cycles failed.
+* The message model moves F_b to its resting row at once and merges the grant with the return,
+  and returns from a bank may reach a walker in any order. The turn schedule and the one-row walk
+  of F_b are covered by the bank model.
+* The message model leaves out the threshold, which the two-ring size clamps to zero, the job
+  queue's second entry (so the fetch sequencer never runs into the next job), rings with more
+  than two pairs and the output stream. With two job entries or three rings it ran past five
+  minutes.
+* The bank model has two walkers with the turn alternating between them, where the block has
+  four.
+
+Verification
+------------
+
+The reference model (``model/tpa_model.py``) writes the vectors in ``tests/cases``, and the
+self-checking top testbench compares every triangle of every walker with them in order. A
+watchdog fails any run that makes no progress for 20,000 cycles. The bank has its own testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run (``+test=``)
+     - Traffic
+   * - ``workload``
+     - The sustained mix, with ``tess_valid`` always high and every ``triN_ready`` high, printing
+       ``FIGURE triangles_per_cycle``
+   * - ``latency``
+     - One job at a time on an idle block, in four start phases, printing a line per bank and
+       ``FIGURE req_to_data_max_cycles``
+   * - ``backpressure``
+     - Each ``triN_ready`` held low for 500 cycles in turn, then random
+   * - ``stalls``
+     - Random gaps in ``tess_valid`` and random ready
+   * - ``config``
+     - Threshold 94 and 127, enables 0000 and 0001 sent in mid-patch, then a factor-64 quad
+   * - ``reset``
+     - Reset in mid-traffic, then a new stream offered in the first cycle after reset ends
+   * - ``degenerate``
+     - Quads with inside factors (64, 2), (64, 3) and (2, 1) at threshold 0, a 1 x 1 quad,
+       triangles n = 1 and n = 3, quads 4 x 2 and 2 x 2
+   * - ``small``
+     - 300 factor-4 triangle patches and factor-2 quads back to back, with a watchdog on
+       ``tess_ready``
+   * - ``full``
+     - Factor-64 quads with every ``triN_ready`` low until ``tess_ready`` has been low for 2,000
+       cycles
+   * - ``random``
+     - A random mix of patches with random stalls and backpressure
+
+The top testbench runs must together take less than 40 s in Verilator. The bank testbench has
+the runs ``collide``, ``first_write``, ``queue_full``, ``fairness``, ``latency``, ``free_pointer``,
+``reset`` and ``random``.
