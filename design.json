@@ -26,13 +26,27 @@
     "rtl/jadraque_tpa.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "jadraque_tpa_tb",
-    "files": ["tb/jadraque_tpa_tb.sv"],
+    "files": [
+      "tb/jadraque_tpa_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -45,14 +59,30 @@
       "+test=degenerate",
       "+test=small",
       "+test=full",
+      "+test=idle_bank",
       "+test=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tpa_model.py",
-  "macros": ["fakeregfile_128x64", "tpa_bank"],
+  "macros": [
+    "fakeregfile_128x64",
+    "tpa_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/jadraque_tpa.func.sdc", "constraints/jadraque_tpa.shift.sdc"]},
-  "goal": {"figure": "triangles_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/jadraque_tpa.func.sdc",
+      "constraints/jadraque_tpa.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "triangles_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

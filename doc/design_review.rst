@@ -117,5 +117,5 @@ their ``+test=`` argument, with "bank" for the bank testbench.
        only the next ring can free.
      - high
      - A write to a bank that holds no live row loads F_b with the written row.
-     - bank pipeline model, top testbench case of single-triangle patches followed by a patch
-       whose ring 0 reaches bank 7
+     - bank pipeline model, ``idle_bank`` (fails with the reload removed: ``tess_ready`` stays
+       low with ring 1 of the 8 x 8 quad waiting)

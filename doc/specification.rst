@@ -684,6 +684,9 @@ watchdog fails any run that makes no progress for 20,000 cycles. The bank has it
    * - ``full``
      - Factor-64 quads with every ``triN_ready`` low until ``tess_ready`` has been low for 2,000
        cycles
+   * - ``idle_bank``
+     - 130 single-triangle patches, which reach banks 0 and 1 only, then an 8 x 8 quad whose
+       ring 0 reaches every bank, with a watchdog on ``tess_ready``
    * - ``random``
      - A random mix of patches with random stalls and backpressure
 

@@ -245,6 +245,24 @@ def case_random(rng):
     return stream.beats
 
 
+def case_idle_bank(rng):
+    """Single triangles move W on by 130 rows while banks 2 to 7 receive no write.
+
+    Ring 0 of the 8x8 quad that follows writes every bank, so a bank that kept the free
+    pointer of the previous lap would hold admission low for good.
+    """
+    stream = StreamBuilder(0xC000)
+    for _ in range(130):
+        stream.patch(TRIANGLE, (1, 1, 1), 1, 0)
+    stream.patch(QUAD, (8, 8, 8, 8), 8, 8)
+    stream.patch(TRIANGLE, (4, 6, 5), 5, 0)
+    stream.patch(QUAD, (12, 5, 10, 6), 12, 6)
+    stream.patch(TRIANGLE, (1, 1, 1), 1, 0)
+    stream.patch(QUAD, (3, 1, 2, 1), 3, 1)
+    stream.patch(QUAD, (16, 16, 16, 16), 16, 16)
+    return stream.beats
+
+
 CASES = {
     "workload": (case_workload, 101),
     "latency": (case_latency, 102),
@@ -257,6 +275,7 @@ CASES = {
     "small": (case_small, 109),
     "full": (case_full, 110),
     "random": (case_random, 111),
+    "idle_bank": (case_idle_bank, 112),
 }
 
 

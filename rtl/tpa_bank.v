@@ -72,9 +72,6 @@ module tpa_bank #(
     wire [3:0] request_live;
     wire       grant_valid;
     wire [6:0] grant_row;
-    reg        read_valid_q;
-    reg [6:0]  read_row_q;
-    wire       read_row_live;
 
     tpa_bank_rows u_rows (
         .clk           (clk),
@@ -86,15 +83,15 @@ module tpa_bank #(
         .release_row   (grant_row),
         .request_row   (rq_row_q),
         .request_live  (request_live),
-        .check_row     (read_row_q),
-        .check_live    (read_row_live),
         .free_ptr      (fr_ptr),
         .free_live     (fr_live)
     );
 
     // request queues
-    wire [3:0]   candidate;
-    wire [27:0]  candidate_row;
+    wire [3:0]   eligible_any;
+    wire [27:0]  eligible_row;
+    wire [3:0]   request_open;
+    wire [3:0]   request_first;
     wire [3:0]   grant;
     wire [127:0] read_data;
     wire [3:0]   return_valid;
@@ -116,11 +113,10 @@ module tpa_bank #(
                 .request_live  (request_live[walker]),
                 .write_valid   (wr_valid_q),
                 .write_row     (wr_row_q[6:0]),
-                .check_valid   (read_valid_q),
-                .check_row     (read_row_q),
-                .check_live    (read_row_live),
-                .candidate     (candidate[walker]),
-                .candidate_row (candidate_row[7*walker +: 7]),
+                .eligible_any  (eligible_any[walker]),
+                .eligible_row  (eligible_row[7*walker +: 7]),
+                .request_open  (request_open[walker]),
+                .request_first (request_first[walker]),
                 .granted       (grant[walker]),
                 .turn          (rt_turn_q == walker),
                 .read_data     (read_data),
@@ -135,24 +131,16 @@ module tpa_bank #(
     // read grant
     tpa_bank_grant u_grant (
         .turn          (rt_turn_q),
-        .candidate     (candidate),
-        .candidate_row (candidate_row),
+        .eligible_any  (eligible_any),
+        .eligible_row  (eligible_row),
+        .request_open  (request_open),
+        .request_first (request_first),
+        .request_row   (rq_row_q),
+        .request_live  (request_live),
         .grant         (grant),
         .grant_valid   (grant_valid),
         .grant_row     (grant_row)
     );
-
-    always @(posedge clk) begin
-        if (!rst_n_q) begin
-            read_valid_q <= 1'b0;
-        end else begin
-            read_valid_q <= grant_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        read_row_q <= grant_row;
-    end
 
     // storage
     tpa_sram u_sram (

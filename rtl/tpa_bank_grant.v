@@ -1,10 +1,16 @@
 module tpa_bank_grant (
     input  wire [1:0]  turn,
-    input  wire [3:0]  candidate,
-    input  wire [27:0] candidate_row,
+
+    input  wire [3:0]  eligible_any,
+    input  wire [27:0] eligible_row,
+    input  wire [3:0]  request_open,
+    input  wire [3:0]  request_first,
+    input  wire [27:0] request_row,
+    input  wire [3:0]  request_live,
+
     output wire [3:0]  grant,
     output wire        grant_valid,
-    output reg  [6:0]  grant_row
+    output wire [6:0]  grant_row
 );
 
     // walkers ahead of each walker in the order turn + 1, turn + 2, turn + 3, turn
@@ -22,6 +28,9 @@ module tpa_bank_grant (
         end
     end
 
+    // granted walker
+    wire [3:0] candidate = eligible_any | (request_open & request_live);
+
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_grant
@@ -31,12 +40,27 @@ module tpa_bank_grant (
 
     assign grant_valid = |candidate;
 
-    integer row_lane;
+    // the live lookups arrive late, so the row is resolved for all sixteen
+    // outcomes of the lookups ahead of time and the lookups select it last
+    reg [6:0] outcome_row [0:15];
+    reg [3:0] outcome_candidate;
+    reg [3:0] outcome_grant;
+    reg [6:0] lane_row;
+    integer   outcome;
+    integer   position;
+
     always @* begin
-        grant_row = 7'd0;
-        for (row_lane = 0; row_lane < 4; row_lane = row_lane + 1) begin
-            grant_row = grant_row | ({7{grant[row_lane]}} & candidate_row[7*row_lane +: 7]);
+        for (outcome = 0; outcome < 16; outcome = outcome + 1) begin
+            outcome_candidate = eligible_any | (request_open & outcome[3:0]);
+            outcome_row[outcome] = 7'd0;
+            for (position = 0; position < 4; position = position + 1) begin
+                outcome_grant[position] = outcome_candidate[position] && !(|(outcome_candidate & ahead[position]));
+                lane_row = (request_first[position] && outcome[position]) ? request_row[7*position +: 7] : eligible_row[7*position +: 7];
+                outcome_row[outcome] = outcome_row[outcome] | ({7{outcome_grant[position]}} & lane_row);
+            end
         end
     end
+
+    assign grant_row = outcome_row[request_live];
 
 endmodule

@@ -12,12 +12,10 @@ module tpa_bank_queue #(
     input  wire         write_valid,
     input  wire [6:0]   write_row,
 
-    input  wire         check_valid,
-    input  wire [6:0]   check_row,
-    input  wire         check_live,
-
-    output wire         candidate,
-    output reg  [6:0]   candidate_row,
+    output wire         eligible_any,
+    output reg  [6:0]   eligible_row,
+    output wire         request_open,
+    output wire         request_first,
     input  wire         granted,
 
     input  wire         turn,
@@ -53,38 +51,8 @@ module tpa_bank_queue #(
     wire [QUEUE_DEPTH-1:0] queued = occupied & ~issued;
     wire [QUEUE_DEPTH-1:0] in_flight = occupied & issued & ~loaded;
     wire [QUEUE_DEPTH-1:0] waiting = occupied & loaded;
-    wire [QUEUE_DEPTH-1:0] first_free = lowest_set(~occupied);
 
-    // row matches against the write and the last release
-    wire [QUEUE_DEPTH-1:0] write_hit;
-    wire [QUEUE_DEPTH-1:0] stale;
-
-    // a row freed by the previous grant keeps its entries' ready bits set for
-    // one more cycle, so those entries are masked here until the bits clear
-    genvar slot;
-    generate
-        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : g_match
-            assign write_hit[slot] = write_valid && entry_row[slot] == write_row;
-            assign stale[slot] = check_valid && !check_live && entry_row[slot] == check_row;
-        end
-    endgenerate
-
-    // grant candidates
-    wire [QUEUE_DEPTH-1:0] eligible = queued & ready & ~stale;
-    wire [QUEUE_DEPTH-1:0] eligible_first = lowest_set(eligible);
-    wire                   eligible_any = |eligible;
-
-    integer eligible_index;
-    reg [6:0] eligible_row;
-    always @* begin
-        eligible_row = 7'd0;
-        for (eligible_index = 0; eligible_index < QUEUE_DEPTH; eligible_index = eligible_index + 1) begin
-            eligible_row = eligible_row | ({7{eligible_first[eligible_index]}} & entry_row[eligible_index]);
-        end
-    end
-
-    // the request takes the lowest free slot, so it goes first when no eligible
-    // entry sits below that slot; the live lookup arrives late and is applied last
+    // lowest free slot
     wire [QUEUE_DEPTH-1:0] below_free;
     assign below_free[0] = 1'b1;
 
@@ -95,16 +63,40 @@ module tpa_bank_queue #(
         end
     endgenerate
 
-    wire request_open = request_valid && !(&occupied);
-    wire request_first = request_open && !(|(eligible & below_free));
-    wire request_pick = request_first && request_live;
+    wire [QUEUE_DEPTH-1:0] first_free = ~occupied & below_free;
 
-    assign candidate = eligible_any || (request_open && request_live);
+    // ready is taken from the live bit on insertion and set by a later write to
+    // the row. It is never cleared, because a row is freed only after every read
+    // counted in it, and the assertions on the row state catch a count too small.
+    wire [QUEUE_DEPTH-1:0] write_hit;
 
+    genvar slot;
+    generate
+        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : g_match
+            assign write_hit[slot] = write_valid && entry_row[slot] == write_row;
+        end
+    endgenerate
+
+    // grant candidates
+    wire [QUEUE_DEPTH-1:0] eligible = queued & ready;
+    wire [QUEUE_DEPTH-1:0] eligible_first = lowest_set(eligible);
+
+    assign eligible_any = |eligible;
+
+    integer eligible_index;
     always @* begin
-        candidate_row = request_pick ? request_row : eligible_row;
+        eligible_row = 7'd0;
+        for (eligible_index = 0; eligible_index < QUEUE_DEPTH; eligible_index = eligible_index + 1) begin
+            eligible_row = eligible_row | ({7{eligible_first[eligible_index]}} & entry_row[eligible_index]);
+        end
     end
 
+    // the request takes the lowest free slot, so it goes first when no eligible
+    // entry sits below that slot
+    assign request_open = request_valid && !(&occupied);
+    assign request_first = request_open && !(|(eligible & below_free));
+
+    wire                   request_pick = request_first && request_live;
     wire [QUEUE_DEPTH-1:0] pick = request_pick ? first_free : eligible_first;
 
     // return selection
@@ -157,7 +149,7 @@ module tpa_bank_queue #(
                 entry_tag[state_index] <= request_tag;
             end else begin
                 issued[state_index] <= issued[state_index] | grant_slot[state_index];
-                ready[state_index] <= (ready[state_index] & ~stale[state_index]) | write_hit[state_index];
+                ready[state_index] <= ready[state_index] | write_hit[state_index];
                 loaded[state_index] <= loaded[state_index] | store[state_index];
             end
         end

@@ -12,9 +12,6 @@ module tpa_bank_rows (
     input  wire [27:0] request_row,
     output wire [3:0]  request_live,
 
-    input  wire [6:0]  check_row,
-    output wire        check_live,
-
     output reg  [7:0]  free_ptr,
     output reg         free_live
 );
@@ -30,8 +27,6 @@ module tpa_bank_rows (
             assign request_live[lane] = live[request_row[7*lane +: 7]];
         end
     endgenerate
-
-    assign check_live = live[check_row];
 
     // row decode
     wire [127:0] write_hit = {127'd0, write_valid} << write_row[6:0];
@@ -55,8 +50,12 @@ module tpa_bank_rows (
     end
 
     // free and write pointers
+    // a write into a bank with no live row reloads the free pointer with the written row, because
+    // a pointer left from an earlier lap would lie more than 128 rows behind the allocator
     wire       free_advance = free_ptr != write_ptr && !live[free_ptr[6:0]];
-    wire [7:0] free_ptr_next = free_advance ? free_ptr + 8'd1 : free_ptr;
+    wire [7:0] free_ptr_walked = free_advance ? free_ptr + 8'd1 : free_ptr;
+    wire       free_empty = free_ptr_walked == write_ptr;
+    wire [7:0] free_ptr_next = write_valid && free_empty ? write_row : free_ptr_walked;
     wire [7:0] write_ptr_next = write_valid ? write_row + 8'd1 : write_ptr;
 
     always @(posedge clk) begin

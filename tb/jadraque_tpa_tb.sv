@@ -496,7 +496,7 @@ module jadraque_tpa_tb;
             shuffle_at = cycle + 64 + int'(next_random() % 448);
           end
         end
-        "small": begin
+        "small", "idle_bank": begin
           if (ready_low_run >= READY_LOW_LIMIT) begin
             fail($sformatf("tess_ready low for %0d cycles with beat %0d of %0d waiting", READY_LOW_LIMIT,
                            beat_next, beat_count));
@@ -663,7 +663,7 @@ module jadraque_tpa_tb;
 
     reset_block();
     case (test)
-      "workload", "backpressure", "config", "degenerate", "small", "random": begin
+      "workload", "backpressure", "config", "degenerate", "small", "idle_bank", "random": begin
         load_case(test);
         source_on = 1'b1;
         run_stream();
