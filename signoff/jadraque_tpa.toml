@@ -15,7 +15,7 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "tpa_bank"
 lef = "build/tpa_bank/views/tpa_bank.lef"
 gds = "build/tpa_bank/6_final.gds"
-lib = { slow = "build/tpa_bank/views/tpa_bank_SS.lib", typical = "build/tpa_bank/views/tpa_bank_TT.lib", fast = "build/tpa_bank/views/tpa_bank_FF.lib" }
+lib = { slow = "build/tpa_bank/views/tpa_bank_ss.lib", typical = "build/tpa_bank/views/tpa_bank_tt.lib", fast = "build/tpa_bank/views/tpa_bank_ff.lib" }
 
 [[mode]]
 name = "func"
