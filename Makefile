@@ -49,3 +49,5 @@ signoff-bank: build/tpa_bank/6_final.odb
 signoff-top: build/jadraque_tpa/6_final.odb signoff-bank
 	signoff run signoff/jadraque_tpa.toml
 signoff: signoff-top
+
+.DELETE_ON_ERROR:

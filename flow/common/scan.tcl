@@ -1,0 +1,115 @@
+# scan_replace fails on ASAP7, so each DFFHQN is replaced by the SDFH of the same drive and
+# Vt here. SDFH has only QN, and the chains invert at every flop.
+proc swap_scan_flops {enable_port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQN(x[0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFH$drive$suffix]
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    $scan_flop setLocation {*}$location
+    $scan_flop setOrient $orient
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $enable_net
+    incr count
+  }
+  global_connect
+  puts "scan: $count flops swapped to SDFH"
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# chains follow a serpentine through the placed flops in bands 5 um high. Chain i is put
+# between scan_in[i] and whatever that port drove (a partition pin at the top). A port that
+# drove nothing ends its chain at scan_out[i], whose tie cell from the RTL gives way to a buffer.
+proc stitch_scan_chains {in_port out_port chain_count} {
+  global buffer_cell
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $buffer_cell]
+  set band [ord::microns_to_dbu 5.0]
+  set keyed {}
+  foreach flop [scan_flops] {
+    lassign [$flop getLocation] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] $flop]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+
+  set total [llength $ordered]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set net [[$block findBTerm "$in_port\[$chain\]"] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+        $iterm disconnect
+      }
+    }
+    for {set i $first} {$i <= $last} {incr i} {
+      set flop [lindex $ordered $i]
+      [$flop findITerm SI] connect $net
+      set net [scan_output_net $flop]
+    }
+
+    if {[llength $sinks] > 0} {
+      foreach iterm $sinks {
+        $iterm connect $net
+      }
+    } else {
+      set out_net [[$block findBTerm "$out_port\[$chain\]"] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+      $buffer setLocation {*}[[lindex $ordered $last] getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out_net
+    }
+    puts "scan: chain $chain has [expr {$last - $first + 1}] flops"
+  }
+  global_connect
+}
+
+proc scan_output_net {flop} {
+  set iterm [$flop findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}

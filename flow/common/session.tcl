@@ -1,0 +1,216 @@
+source flow/common/platform.tcl
+source flow/$::env(BLOCK)/setup.tcl
+source flow/common/checks.tcl
+
+set build_dir build/$design
+file mkdir $build_dir/reports
+ord::set_thread_count 8
+suppress_message STA 1212
+
+# the SRAM has one typical view, which is read into every corner.
+suppress_message STA 1140
+
+set corners $corner_names
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corners $::env(FLOW_CORNER)
+}
+set ::clock_tree_built 0
+
+proc read_views {} {
+  global tech_lef cell_lefs sram_lef extra_lefs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $sram_lef
+  foreach lef $extra_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_libraries {} {
+  global corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [corner_libraries $corner] [extra_libraries $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_stage {stage} {
+  global build_dir
+  set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+  read_libraries
+  read_db $build_dir/$stage.odb
+  read_constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_parasitics
+}
+
+proc save_stage {stage} {
+  global build_dir
+  global_connect
+  check_macros
+  check_supplies
+  write_db $build_dir/$stage.odb
+  puts "saved $build_dir/$stage.odb"
+}
+
+# a pattern in the SDC that matches nothing is only a warning in OpenSTA. Every warning
+# raised while the file is read is made an error, so that a stale name stops the flow.
+proc read_constraints {} {
+  global sdc_file
+  rename ::sta::sta_warn ::sta::sta_warn_default
+  proc ::sta::sta_warn {id message} {
+    utl::error STA $id "$message (while reading the SDC)"
+  }
+  set failed [catch {read_sdc $sdc_file} result]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_default ::sta::sta_warn
+  if {$failed} {
+    error $result
+  }
+}
+
+# clock wires are estimated on M5, where the tree is routed, in place of the platform's
+# average of all layers. M8 and M9 get the extraction rules' resistance, which the platform
+# leaves out and the power grid analysis needs.
+proc set_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -clock -layer M5
+}
+
+proc physical_only {master} {
+  return [expr {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]
+    || [string match DECAP* [$master getName]]}]
+}
+
+proc standard_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [physical_only $master]} {
+      continue
+    }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc macro_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+}
+
+# ports are spread evenly along one edge between two coordinates, in the order of the
+# patterns and by bus index within a pattern. With several layers, the pins take them in turn.
+proc place_edge_pins {patterns edge from to layer_names} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach port [get_ports $pattern] {
+      lappend group [get_name $port]
+    }
+    lappend names {*}[lsort -dictionary $group]
+  }
+
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set horizontal [expr {$edge eq "east" || $edge eq "west"}]
+  set layer_count [llength $layer_names]
+  set step [expr {double($to - $from) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set layer_name [lindex $layer_names [expr {$index % $layer_count}]]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set pattern [expr {$horizontal ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0]}]
+    set track_origin [ord::dbu_to_microns [lindex $pattern 0]]
+    set track_pitch [ord::dbu_to_microns [lindex $pattern 2]]
+    if {$step * $layer_count < $track_pitch} {
+      utl::error FLW 1 "[llength $names] pins do not fit between $from and $to um on $layer_names"
+    }
+    set width [ord::dbu_to_microns [$layer getWidth]]
+    set length [expr {10 * $width}]
+
+    set position [expr {$from + ($index + 0.5) * $step}]
+    set position [expr {$track_origin + round(($position - $track_origin) / $track_pitch) * $track_pitch}]
+    switch $edge {
+      east {set location [list [expr {[ord::dbu_to_microns [$die xMax]] - $length / 2}] $position]}
+      west {set location [list [expr {[ord::dbu_to_microns [$die xMin]] + $length / 2}] $position]}
+      north {set location [list $position [expr {[ord::dbu_to_microns [$die yMax]] - $length / 2}]]}
+      south {set location [list $position [expr {[ord::dbu_to_microns [$die yMin]] + $length / 2}]]}
+    }
+    set pin_size [expr {$horizontal ? [list $length $width] : [list $width $length]}]
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $pin_size
+    incr index
+  }
+}
+
+proc macro_names {} {
+  set names {}
+  foreach inst [macro_instances] {
+    lappend names [$inst getName]
+  }
+  return $names
+}
+
+proc vt_of {master_name} {
+  regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> tag
+  return [dict get {L LVT SL SLVT R RVT} $tag]
+}
+
+proc report_stage {stage} {
+  global build_dir
+  set block [ord::get_db_block]
+  set cell_count 0
+  set cell_area 0.0
+  set slvt_count 0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[physical_only $master]} {
+      continue
+    }
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+    if {[vt_of [$master getName]] eq "SLVT"} {
+      incr slvt_count
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set utilization [expr {$core_area > 0 ? 100.0 * $cell_area / ($core_area - $macro_area) : 0.0}]
+
+  set report [open $build_dir/reports/$stage.summary w]
+  puts $report [format "stage %s" $stage]
+  puts $report [format "cells %d" $cell_count]
+  puts $report [format "cell_area_um2 %.1f" $cell_area]
+  puts $report [format "macro_area_um2 %.1f" $macro_area]
+  puts $report [format "core_area_um2 %.1f" $core_area]
+  puts $report [format "utilization_pct %.1f" $utilization]
+  puts $report [format "slvt_pct %.1f" [expr {$cell_count > 0 ? 100.0 * $slvt_count / $cell_count : 0.0}]]
+  if {[llength [all_clocks]] > 0 && $core_area > 0} {
+    puts $report "setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
+    puts $report "setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+    puts $report "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
+  }
+  close $report
+  puts [exec cat $build_dir/reports/$stage.summary]
+}

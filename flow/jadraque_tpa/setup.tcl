@@ -1,0 +1,25 @@
+set design jadraque_tpa
+set sdc_file constraints/jadraque_tpa.func.sdc
+if {[info exists ::env(FLOW_SDC)]} {
+  set sdc_file $::env(FLOW_SDC)
+}
+
+# synthesis
+set rtl_files [lsort [glob rtl/*.v]]
+set black_boxes {tpa_bank}
+set clock_period_ps 1000
+
+# partition views
+set extra_lefs [list build/tpa_bank/views/tpa_bank.lef]
+proc extra_libraries {corner} {
+  return [list build/tpa_bank/views/tpa_bank_$corner.lib]
+}
+
+# floorplan
+set core_utilization 0.52
+set max_layer M7
+set supply_pin_layer M9
+
+# placement
+set place_density 0.55
+set scan_chains 16

@@ -1,0 +1,59 @@
+source flow/common/session.tcl
+source flow/common/scan.tcl
+
+if {$::env(FLOW_STEP) eq "global"} {
+  load_stage 2_floorplan
+  set_dont_use $dont_use_cells
+  swap_scan_flops scan_en
+
+  # global placement
+  global_placement -timing_driven -density $place_density
+
+  # scan chains
+  stitch_scan_chains scan_in scan_out $scan_chains
+
+  estimate_parasitics -placement
+  check_constraints
+  report_stage 3_1_global_place
+  save_stage 3_1_global_place
+  exit
+}
+
+load_stage 3_1_global_place
+set_dont_use $dont_use_cells
+
+# port buffers and electrical repair
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# setup repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_utilization 70
+detailed_placement
+check_placement -verbose
+global_connect
+check_grid
+
+# reports
+estimate_parasitics -placement
+check_constraints
+set report_dir $build_dir/reports
+report_checks -path_delay max -corner ss -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > $report_dir/3_place_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 > $report_dir/3_place_hold.rpt
+set sram_inputs [get_pins -quiet -of_objects [get_cells -quiet [macro_names]] -filter "direction == input"]
+set sram_outputs [get_pins -quiet -of_objects [get_cells -quiet [macro_names]] -filter "direction == output"]
+if {[llength $sram_inputs] > 0} {
+  report_checks -path_delay max -corner ss -to $sram_inputs -group_path_count 10 -fields {slew cap fanout} \
+    > $report_dir/3_place_sram_inputs.rpt
+  report_checks -path_delay max -corner ss -from $sram_outputs -group_path_count 10 \
+    > $report_dir/3_place_sram_outputs.rpt
+}
+report_stage 3_place
+save_stage 3_place

@@ -1,0 +1,26 @@
+set design tpa_bank
+set sdc_file constraints/tpa_bank.func.sdc
+if {[info exists ::env(FLOW_SDC)]} {
+  set sdc_file $::env(FLOW_SDC)
+}
+
+# synthesis
+set rtl_files [lsort [glob rtl/*.v]]
+set black_boxes {}
+set clock_period_ps 1000
+
+# views read with the kit's
+set extra_lefs {}
+proc extra_libraries {corner} {
+  return {}
+}
+
+# floorplan
+set core_utilization 0.52
+set max_layer M6
+set pin_layer M4
+set supply_pin_layer M6
+
+# placement
+set place_density 0.66
+set scan_chains 4
