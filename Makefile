@@ -6,7 +6,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include model/murphi/murphi.mk
 
-.PHONY: help check vectors model-tests bench-bank bench-top place-bank place-top \
+.PHONY: help check vectors four-state model-tests bench-bank bench-top place-bank place-top \
         check-placement-ci check-placement-bad signoff signoff-bank signoff-top images
 
 help:
@@ -22,6 +22,9 @@ check:
 
 vectors:
 	$(PYTHON) model/vectors.py
+
+four-state:
+	scripts/four_state_reset.sh
 
 model-tests:
 	$(PYTHON) -m pytest -q tests

@@ -33,6 +33,9 @@ must_fail() {
 step model_tests python3 -m pytest -q tests
 step vectors_current python3 model/vectors.py --check
 
+# four-state reset simulation
+step four_state scripts/four_state_reset.sh
+
 # sign-off on the sources
 step lock signoff lock
 step bank_bench signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/tpa_bank.toml --only lock,design,bench,mutants
