@@ -263,6 +263,44 @@ def case_idle_bank(rng):
     return stream.beats
 
 
+def case_hotspot(rng):
+    """For every walker and bank, two jobs in a row on that walker that end and begin in that bank.
+
+    The first is the interior of a single-ring strip (a, 1, b, 1) with a even, whose last two
+    reads are the pair a / 2 (once for row A, once for row B). The second is the interior of a
+    strip ring K with both first reads in bank K mod 8, from a quad (2K + 8) x (2K + 1), or from
+    a (64, 1, 64, 1) quad for bank 0. The walker then has four reads in one bank within four
+    cycles, which fills its queue there faster than its return turn comes round. Single
+    triangles in between steer the round robin.
+    """
+    stream = StreamBuilder(0xD000)
+    jobs = 0
+
+    def single():
+        nonlocal jobs
+        stream.patch(TRIANGLE, (1, 1, 1), 1, 0)
+        jobs += 1
+
+    for _ in range(4):
+        for walker in range(model.WALKERS):
+            for bank in range(model.BANKS):
+                while jobs % model.WALKERS != walker:
+                    single()
+                a = 2 * bank + 16 * rng.randint(0 if bank else 1, 3)
+                b = rng.randint(1, 64)
+                stream.patch(QUAD, (a, 1, b, 1), max(a, b), 1)
+                jobs += 1
+
+                follow = 1 if bank == 0 else bank + 1
+                for _ in range(-follow % model.WALKERS):
+                    single()
+                if bank == 0:
+                    stream.patch(QUAD, (64, 1, 64, 1), 64, 1)
+                else:
+                    stream.patch(QUAD, (2 * bank + 8, 2 * bank + 1) * 2, 2 * bank + 8, 2 * bank + 1)
+                jobs += follow
+    return stream.beats
+
 CASES = {
     "workload": (case_workload, 101),
     "latency": (case_latency, 102),
@@ -276,6 +314,7 @@ CASES = {
     "full": (case_full, 110),
     "random": (case_random, 111),
     "idle_bank": (case_idle_bank, 112),
+    "hotspot": (case_hotspot, 113),
 }
 
 

@@ -38,8 +38,8 @@ step four_state scripts/four_state_reset.sh
 
 # sign-off on the sources
 step lock signoff lock
-step bank_bench signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/tpa_bank.toml --only lock,design,bench,mutants
-step top_bench signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/jadraque_tpa.toml --only lock,design,bench,mutants
+step bank_bench signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/tpa_bank.toml --only lock,design,bench,coverage,mutants
+step top_bench signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/jadraque_tpa.toml --only lock,design,bench,coverage,mutants
 
 # partition through global placement
 step bank_place make place-ci

@@ -663,7 +663,7 @@ module jadraque_tpa_tb;
 
     reset_block();
     case (test)
-      "workload", "backpressure", "config", "degenerate", "small", "idle_bank", "random": begin
+      "workload", "backpressure", "config", "degenerate", "small", "idle_bank", "hotspot", "random": begin
         load_case(test);
         source_on = 1'b1;
         run_stream();

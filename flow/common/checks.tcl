@@ -54,3 +54,32 @@ proc check_grid {} {
     check_power_grid -net $net
   }
 }
+
+# the SE pin of every clock gate from synthesis reaches the scan enable port through buffers only
+proc check_clock_gate_enables {enable_port} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match *clock_gate_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    while {$net ne "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $enable_port] < 0} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        set net NULL
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 10 "clock gate [$inst getName] is not enabled by $enable_port in shift"
+    }
+    incr count
+  }
+  puts "scan: $count clock gates enabled by $enable_port"
+}

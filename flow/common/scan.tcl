@@ -113,3 +113,31 @@ proc scan_output_net {flop} {
   }
   return $net
 }
+
+# synthesis names its clock gates clock_gate_N and ties their SE low. Each SE is moved to the
+# scan enable, so that the gated registers shift. The SRAM wrapper's gates keep SE tied low.
+proc connect_clock_gate_enables {enable_port} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match *clock_gate_* [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm SE]
+    set tie_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $enable_net
+    incr count
+
+    # the tie cell that held SE low
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      if {[string match TIELO* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+      }
+    }
+  }
+  puts "scan: $count clock gates enabled by $enable_port"
+}

@@ -73,6 +73,13 @@ proc read_constraints {} {
   if {$failed} {
     error $result
   }
+
+  # the func SDC holds scan_en at 0 for sign-off. It is left free in the flow, so that hold
+  # repair also sees the shift paths. scan_en itself changes only in shift, at 10 ns, so its
+  # setup gets ten cycles and its hold stays on the launching edge.
+  unset_case_analysis [get_ports scan_en]
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # clock wires are estimated on M5, where the tree is routed, in place of the platform's

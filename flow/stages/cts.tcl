@@ -27,6 +27,7 @@ estimate_parasitics -placement
 check_constraints
 set report_dir $build_dir/reports
 report_clock_skew > $report_dir/4_cts_skew.rpt
+report_clock_latency > $report_dir/4_cts_latency.rpt
 report_checks -path_delay max -corner ss -group_path_count 20 -fields {slew cap fanout} \
   -format full_clock_expanded > $report_dir/4_cts_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded \

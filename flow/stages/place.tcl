@@ -5,6 +5,7 @@ if {$::env(FLOW_STEP) eq "global"} {
   load_stage 2_floorplan
   set_dont_use $dont_use_cells
   swap_scan_flops scan_en
+  connect_clock_gate_enables scan_en
 
   # global placement
   global_placement -timing_driven -density $place_density
@@ -43,6 +44,7 @@ check_grid
 # reports
 estimate_parasitics -placement
 check_constraints
+check_clock_gate_enables scan_en
 set report_dir $build_dir/reports
 report_checks -path_delay max -corner ss -group_path_count 20 -fields {slew cap fanout} \
   -format full_clock_expanded > $report_dir/3_place_setup.rpt

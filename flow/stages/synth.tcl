@@ -41,6 +41,12 @@ synth -top $design -noabc
 opt -purge
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
+# clock gates
+# every group of at least eight registers that share an enable gets an ICG in place of its
+# hold multiplexers. SE is tied low here and joined to scan_en when the scan flops go in.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+yosys rename -enumerate -pattern clock_gate_% t:ICGx1_ASAP7_75t_R n:u_icg %d
+
 # flops
 set dont_use_args {}
 foreach pattern $dont_use_cells {
