@@ -54,3 +54,9 @@ signoff-top: build/jadraque_tpa/6_final.odb signoff-bank
 signoff: signoff-top
 
 .DELETE_ON_ERROR:
+
+# pictures for the README, made from the placed databases
+runs/jadraque_tpa_placed.png: build/jadraque_tpa/jadraque_tpa_placed.png
+	convert $< -resize 520x520 $@
+runs/tpa_bank_placed.png: build/tpa_bank/tpa_bank_placed.png
+	convert $< -resize 520x520 $@

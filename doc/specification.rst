@@ -44,7 +44,7 @@ Names
    * - Corners
      - SS (0.63 V, 100 C) with maximum RC, TT, and FF with minimum RC
    * - Sizing parameter
-     - ``QUEUE_DEPTH``, request queue depth per walker in each bank, 4 to 12, planned 8
+     - ``QUEUE_DEPTH``, request queue depth per walker in each bank, 4 to 12, planned 8, set to 8
 
 ``QUEUE_DEPTH`` is a parameter of ``tpa_bank`` and ``tpa_walker`` with a default of 8 and is never
 overridden at an instance.
@@ -384,7 +384,7 @@ repeated 40 times:
 Every outer edge is drawn uniformly within a quarter of the inside factor along it (U on edges 0
 and 2, V on edges 1 and 3). The stream carries no configuration or reserved beat, ``tess_valid``
 is always high and every ``triN_ready`` is always high. The sustained figure must be at least 2.75
-triangles per cycle at ``QUEUE_DEPTH`` = 8, and the testbench prints it as
+triangles per cycle at the chosen ``QUEUE_DEPTH``, and the testbench prints it as
 ``FIGURE triangles_per_cycle``. The measured figure is entered in the README at RTL freeze.
 
 Floorplan
@@ -516,73 +516,100 @@ small and the top keeps most of the cycle. The budgets are given below, as input
 delays in the partition's ``func`` constraints, and are checked against flat timing with extracted
 parasitics across both levels.
 
-.. list-table:: Partition port budgets (figures entered with the partition constraints)
+.. list-table:: Partition port budgets in the func mode
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 28 10 18 18 26
 
    * - Port group
      - Direction
-     - Delay outside the partition
-     - Path inside the partition
-   * - ``wr_valid``, ``wr_row``, ``wr_count``, ``wr_data``
+     - Outside (top)
+     - Inside (partition)
+     - Top path that uses the outside share
+   * - ``rq_valid``, ``rq_row``, ``rq_tag``
      - in
-     - open
-     - open
-   * - ``rq_valid``, ``rq_row``, ``rq_tag``, ``rt_turn``
-     - in
-     - open
-     - open
-   * - ``rst_n``
-     - in
-     - open
-     - open
-   * - ``fr_ptr``, ``fr_live``
-     - out
-     - open
-     - open
+     - 700 ps
+     - 300 ps
+     - Walker request register, bank decode and the buffered spine to the farthest bank
+       (about 360 ps at SS)
    * - ``rt_valid``, ``rt_walker``, ``rt_tag``, ``rt_data``
      - out
-     - open
-     - open
+     - 700 ps
+     - 300 ps
+     - 150 to 200 um of wire, the 4:1 return multiplexer and the reorder buffer's enables
+       (about 400 ps), the tightest crossing
+   * - ``wr_valid``, ``wr_row``, ``wr_count``, ``wr_data``, ``rt_turn``, ``rst_n``
+     - in
+     - 600 ps
+     - 400 ps
+     - From the last write station, the turn counter or the reset register (about 230 ps)
+   * - ``fr_ptr``, ``fr_live``
+     - out
+     - 600 ps
+     - 400 ps
+     - Up to about 300 um to the distributor, which registers ``fr_`` on arrival
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
-     - 40% of the period
-     - open
+     - 400 ps
+     - 600 ps
+     - 40% of the period, as at the block's scan ports
+
+Minimum delays are zero. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. In
+the ``shift`` mode every port has 40% of the 10 ns period outside. The inside share covers a port
+register's clock-to-output or setup time, one port buffer and a short wire, with some room for
+the partition's clock arrival against the mean. These budgets are stated in the partition's
+sign-off configuration and are to be checked against flat timing once both levels are routed.
 
 Sizes after the first synthesis
 -------------------------------
 
-The planned sizes are listed below. The first synthesis counts each unit with ``QUEUE_DEPTH`` = 8,
-and the plan is corrected where a count stays off. Utilization is the synthesized standard-cell
-area over the partition core less the SRAM footprints. If the partition's standard-cell area
-comes out below about 3,150 um2, the stacked SRAMs make the columns too tall, so the SRAMs go side
-by side and the partition becomes wider and lower, keeping the die within 1.25.
+The first synthesis counted each unit with ``QUEUE_DEPTH`` = 8, and the plan was corrected where a
+count stayed off. Utilization is the synthesized standard-cell area over the partition core less
+the SRAM footprints. If the partition's standard-cell area comes out below about 3,150 um2, the
+stacked SRAMs make the columns too tall, so the SRAMs go side by side and the partition becomes
+wider and lower, keeping the die within 1.25.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - Item
      - Planned
-     - After the first synthesis
+     - First synthesis
+     - With clock gating (current)
    * - Cells per partition
      - 22,000
-     - open
+     - 25,159
+     - 14,719
    * - Standard-cell area per partition
      - 3,300 um2
-     - open
+     - 3,392 um2
+     - 2,547 um2
    * - Cells at the top
      - 19,000 to 25,000 (first estimate 16,000)
-     - open
+     - 66,201
+     - 57,664 (52,000 without buffers and ties)
    * - Partition core
-     - 100 x 72 um
-     - open
+     - 100 x 72 um, SRAMs stacked
+     - 100.4 x 70.5 um, SRAMs stacked
+     - 95.2 x 57.2 um, SRAMs side by side
    * - Die
      - 256 x 306 um
-     - open
+     - 267.5 x 303.0 um
+     - 257.4 x 250.0 um
+
+Synthesis gates every group of at least eight registers that share an enable with the kit's
+``ICGx1_ASAP7_75t_R``, because the kit has no enable flop and a hold multiplexer with the inverter
+for the flop's inverted output costs about three cells a bit. ``QUEUE_DEPTH`` stays at 8. No depth
+from 4 to 12 reaches 22,000 cells with clock gating (12 gives 20,657), and a walker never has more
+requests outstanding than its reorder buffer's eight rows, so entries past eight could never be
+used. The planned partition is therefore corrected to about 15,000 cells.
 
 The top's first estimate of 16,000 cells left out most of the walkers' reorder buffers, reuse
-stores and output skid registers.
+stores and output skid registers. Each walker holds about 2,200 flops (reorder buffer 1,024, output
+register and skid buffer 624, row windows and reuse store 384, job queue 192), and with the
+inverters on the flops' outputs a walker takes about 11,000 cells. The planned top is corrected to
+about 58,000 cells. This is above the ceiling of 32,000 cells in the specification's limits, and
+the miss is listed as open.
 
 Protocol models
 ---------------
