@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 out=build/four_state
 mkdir -p "$out"
 
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 [ -f "$cells" ] || { echo "missing cell models: $cells"; exit 1; }
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 

@@ -1,3 +1,6 @@
+if {![info exists ::env(FLOW_HOME)]} {
+  set ::env(FLOW_HOME) /opt/orfs/flow
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 
