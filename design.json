@@ -60,6 +60,7 @@
       "+test=small",
       "+test=full",
       "+test=idle_bank",
+      "+test=crowd",
       "+test=random +seed=7"
     ]
   },

@@ -301,6 +301,18 @@ def case_hotspot(rng):
                 jobs += follow
     return stream.beats
 
+
+def case_crowd(rng):
+    """Quads U x 4 with long outer edges, so that ring 0 takes up to 17 rows, ring 1 about 9 and
+    the line ring 2 about 5, and the stitch jobs waiting in the walkers hold most of the rows."""
+    stream = StreamBuilder(0xE000)
+    for _ in range(60):
+        inside_u = rng.randint(56, 64)
+        outer = tuple(rng.randint(48, 64) for _ in range(4))
+        stream.patch(QUAD, outer, inside_u, 4)
+    return stream.beats
+
+
 CASES = {
     "workload": (case_workload, 101),
     "latency": (case_latency, 102),
@@ -315,6 +327,7 @@ CASES = {
     "random": (case_random, 111),
     "idle_bank": (case_idle_bank, 112),
     "hotspot": (case_hotspot, 113),
+    "crowd": (case_crowd, 114),
 }
 
 

@@ -13,6 +13,7 @@ module jadraque_tpa_tb;
   localparam int READY_LOW_LIMIT = 5000;
   localparam int FILL_CYCLES = 2000;
   localparam int PRESSURE_CYCLES = 500;
+  localparam int GAP_CYCLES = 4;
   localparam int LATENCY_LIMIT = 9;
   localparam int RESET_CYCLES = 6;
   localparam int DRAIN_CYCLES = 64;
@@ -476,9 +477,19 @@ module jadraque_tpa_tb;
       step();
   endtask
 
+  function automatic bit ring_begins(input int index, input int ring);
+    logic [167:0] beat;
+    if (index >= beat_count)
+      return 1'b0;
+    beat = beats[index];
+    return beat[167:166] == 2'b00 && int'(beat[134:129]) == ring && beat[141:135] == 7'd0;
+  endfunction
+
   task automatic run_stream();
     int shuffle_at;
+    int held_cycles;
     shuffle_at = 0;
+    held_cycles = 0;
     while (!complete()) begin
       case (test)
         "backpressure": begin
@@ -501,6 +512,17 @@ module jadraque_tpa_tb;
             fail($sformatf("tess_ready low for %0d cycles with beat %0d of %0d waiting", READY_LOW_LIMIT,
                            beat_next, beat_count));
             finish_run();
+          end
+        end
+        "crowd": begin
+          // the last beat of each ring 0 is held back, so that the decode idles on it before ring 1 asks for rows
+          if (ring_begins(beat_next + 1, 1) && held_cycles < GAP_CYCLES) begin
+            valid_percent = 0;
+            held_cycles++;
+          end else begin
+            valid_percent = 100;
+            if (!ring_begins(beat_next + 1, 1))
+              held_cycles = 0;
           end
         end
         "full": begin
@@ -663,7 +685,7 @@ module jadraque_tpa_tb;
 
     reset_block();
     case (test)
-      "workload", "backpressure", "config", "degenerate", "small", "idle_bank", "hotspot", "random": begin
+      "workload", "backpressure", "config", "degenerate", "small", "idle_bank", "random": begin
         load_case(test);
         source_on = 1'b1;
         run_stream();
@@ -691,6 +713,18 @@ module jadraque_tpa_tb;
       end
       "reset": begin
         run_reset();
+        drain();
+      end
+      "crowd": begin
+        load_case("hotspot");
+        source_on = 1'b1;
+        run_stream();
+        drain();
+        reset_block();
+        load_case("crowd");
+        source_on = 1'b1;
+        set_ready(20);
+        run_stream();
         drain();
       end
       default: begin
