@@ -29,9 +29,8 @@ must_fail() {
     ! "$@"
 }
 
-# model and vectors
+# model, and the vectors it writes
 step model_tests python3 -m pytest -q tests
-step vectors_current python3 model/vectors.py --check
 
 # four-state reset simulation
 step four_state scripts/four_state_reset.sh
