@@ -714,9 +714,58 @@ watchdog fails any run that makes no progress for 20,000 cycles. The bank has it
    * - ``idle_bank``
      - 130 single-triangle patches, which reach banks 0 and 1 only, then an 8 x 8 quad whose
        ring 0 reaches every bank, with a watchdog on ``tess_ready``
+   * - ``crowd``
+     - Jobs that end and start with two reads in one bank for every walker and bank, then, after a
+       reset, quads whose waiting jobs hold most rows, at 20% ready, with the last beat of each
+       ring 0 held back for four cycles
    * - ``random``
      - A random mix of patches with random stalls and backpressure
 
 The top testbench runs must together take less than 40 s in Verilator. The bank testbench has
 the runs ``collide``, ``first_write``, ``queue_full``, ``fairness``, ``latency``, ``free_pointer``,
 ``reset`` and ``random``.
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+The mutant check draws 30 mutants over all modules and 20 more in control logic at each level.
+With the runs above it passes at both levels: 28 of 30 and 18 of 20 in the partition, 26 of 30
+and 17 of 20 at the top. Every survivor was worked through against the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Level
+     - Mutant
+     - Why no run shows it
+   * - partition
+     - SRAM B read enable stuck at 1
+     - The extra reads are never used, because a queue entry takes read data only in the cycle
+       after its grant.
+   * - partition
+     - queue-full guard on a request stuck open
+     - A request into a full queue cannot occur, because a walker holds one credit per entry.
+   * - partition
+     - a row count's reset value stuck (two mutants)
+     - A write loads the count before the row can be granted, so the reset value is never read.
+   * - top
+     - a request's row compared with a write one bit short
+     - A ring's last beat is written before any request for that ring reaches the bank, so no
+       request meets the write of its row at the top. The bank testbench covers the case.
+   * - top
+     - bank 0's free-pointer reload on an empty bank
+     - Bank 0 is written by every ring 0, so a missed reload leaves its pointer a few rows behind
+       and only delays admission, whose exact cycle is not specified.
+   * - top
+     - a count update on a write lost for one row
+     - It matters only when a write and a release meet on one row, which the top never does.
+   * - top
+     - a walker's credit check forced open, and the credits' reset inverted
+     - A walker with a free reorder-buffer row always has a credit in every bank (eight rows,
+       eight credits a bank), so the credit check never decides a request.
+   * - top
+     - a queue's slot 7 marked free, and a return taken from the neighbouring slot (two mutants)
+     - Not shown to be unreachable. Both need eight unreturned reads of one walker in one bank,
+       and the densest traffic found (``crowd``) reaches four. These stay open as weaknesses of
+       the testbench.
