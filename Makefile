@@ -7,7 +7,7 @@ include flow/flow.mk
 include model/murphi/murphi.mk
 
 .PHONY: help check vectors four-state model-tests bench-bank bench-top place-bank place-top \
-        check-placement-ci check-placement-bad signoff signoff-bank signoff-top images
+        check-placement-ci check-placement-bad check-placement-top signoff signoff-bank signoff-top images
 
 help:
 	@echo "make check          landing checks (what CI runs)"
@@ -43,6 +43,9 @@ check-placement-ci: build/tpa_bank/3_1_global_place.odb
 	DESIGN=tpa_bank ODB=$< $(OPENROAD) scripts/check_placement.tcl
 check-placement-bad: build/tpa_bank/3_1_global_place.odb
 	DESIGN=tpa_bank ODB=$< EDIT=tests/cases/placement_sram_flipped.tcl $(OPENROAD) scripts/check_placement.tcl
+
+check-placement-top: build/jadraque_tpa/3_place.odb
+	DESIGN=jadraque_tpa ODB=$< $(OPENROAD) scripts/check_placement.tcl
 
 images: build/tpa_bank/tpa_bank_placed.png build/jadraque_tpa/jadraque_tpa_placed.png
 

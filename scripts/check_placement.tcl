@@ -241,9 +241,12 @@ if {[catch {
 if {[catch {
   set wrong {}
   if {$design eq "tpa_bank"} {
-    # SRAMs stand on the west edge, mirrored so that their pins face the logic.
+    # SRAMs stand on the west edge, stacked or side by side, mirrored so that their pins face
+    # the logic. The westmost one touches the edge and a pair side by side spans under 25 um.
     set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+    set span [expr {25 * [$block getDbUnitsPerMicron]}]
     set srams 0
+    set westmost {}
     foreach macro $macros {
       if {[[$macro getMaster] getName] ne [$settings eval {set sram_cell}]} {
         continue
@@ -253,13 +256,18 @@ if {[catch {
       set pin_box [[$macro findITerm rdata_out\[0\]] getBBox]
       set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
       set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {[$macro getOrient] ne "MY" || [$box xMin] - [$core xMin] > $reach || $pin_x <= $middle_x} {
+      if {$westmost eq "" || [$box xMin] < $westmost} {
+        set westmost [$box xMin]
+      }
+      if {[$macro getOrient] ne "MY" || [$box xMax] - [$core xMin] > $span || $pin_x <= $middle_x} {
         lappend wrong [format "%s %s at x %.2f um" [$macro getName] [$macro getOrient] [microns [$box xMin]]]
       }
     }
-    set expected "2 SRAMs MY within 5 um of the core's west edge, pins east"
+    set expected "2 SRAMs MY on the core's west edge (the first within 5 um, both within 25 um), pins east"
     if {$srams != 2} {
       lappend wrong "$srams SRAMs"
+    } elseif {$westmost - [$core xMin] > $reach} {
+      lappend wrong [format "westmost SRAM at x %.2f um" [microns $westmost]]
     }
   } else {
     # Partitions left of the die's middle stand R0, those right of it MY, so every crossbar edge faces the band.

@@ -4,7 +4,7 @@ set site_width 0.054
 set die_margin 2.16
 set core_margin 1.08
 set channel 4.0
-set band_halo 1.08
+set band_halo $halo_x
 
 set banks [macro_instances]
 set bank_master [[lindex $banks 0] getMaster]

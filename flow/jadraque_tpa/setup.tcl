@@ -17,6 +17,9 @@ proc extra_libraries {corner} {
 
 # floorplan
 set core_utilization 0.52
+set halo_x 1.08
+set halo_y 1.08
+set min_layer M1
 set max_layer M7
 set supply_pin_layer M9
 

@@ -2,8 +2,6 @@ set block [ord::get_db_block]
 set row_height 0.27
 set site_width 0.054
 set die_margin 0.54
-set halo_x 1.08
-set halo_y 1.62
 
 # core size
 set srams [macro_instances]

@@ -17,6 +17,10 @@ proc extra_libraries {corner} {
 
 # floorplan
 set core_utilization 0.52
+set sram_cell fakeregfile_128x64
+set halo_x 1.08
+set halo_y 1.62
+set min_layer M1
 set max_layer M6
 set pin_layer M4
 set supply_pin_layer M6
