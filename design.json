@@ -74,8 +74,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/jadraque_tpa.func.sdc",
-      "constraints/jadraque_tpa.shift.sdc"
+      "constraints/jadraque_tpa.func.sdc"
     ]
   },
   "goal": {

@@ -10,11 +10,23 @@
     "rtl/tpa_bank.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tpa_bank_tb",
-    "files": ["tb/tpa_bank_tb.sv"],
+    "files": [
+      "tb/tpa_bank_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 10,
@@ -32,9 +44,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/tpa_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/tpa_bank.func.sdc", "constraints/tpa_bank.shift.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/tpa_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
