@@ -272,7 +272,10 @@ captured in port registers, and the outputs come from registers.
   loaded at the end of the cycle serves walker t_q, and the grant in that cycle prefers walker
   t_q + 1.
 * A read and a write of the same row in one cycle return the old record and release it, and the
-  write completes. The protocol never does this, and only the bank testbench drives it.
+  write completes. The protocol never does this, and only the bank testbench drives it. The SRAM
+  wrapper guarantees the outcome, which is the read-before-write property that the streaming
+  block-reversal scheme of the reference document on HGW dataflow architectures (section 2.5.3.2)
+  relies on to write a new block into the slots being read out.
 
 The bank asserts that a write lands only on a row whose count is zero after that cycle's release,
 that no count underflows, that no unwritten row is granted and that no request enters a full
