@@ -107,5 +107,10 @@ which the chip must read for its own views.
 Sign-off status
 ---------------
 
-The figures that have not yet met their targets are listed here, with their values, when the first
-full build from a clean checkout has run.
+The block is not signed off. Both levels are synthesized at full size and placed, the partition at
+-3.4 ps and the top at +74.8 ps of worst setup slack with ideal clocks at SS. No level has a routed
+database, GDS, extracted parasitics or hand-off views from a routed partition yet, so the views
+that the make targets write today are abstracts of the placed partition and serve only the top's
+placement. The top synthesizes to 57,664 cells against the ceiling of 32,000 in the
+specification's limits. Every open item stands with its figure in the sign-off folder's list of
+open items.
