@@ -108,7 +108,18 @@ routing, so no DRC count exists yet. Area is the placed standard-cell area.
      -
      -
      - bank-clock-tree-hold
+   * - 9
+     - tpa_bank
+     - clock tree
+     - +4.4
+     - 0
+     - +1.1
+     -
+     -
+     - 20,530
+     - 3,704
+     - bank-clock-tree-hold-repair
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
-Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of the commit
-that adds this table.
+Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
+and run 9 the clock stage of the commit that adds its record.

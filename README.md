@@ -11,7 +11,8 @@ crossbar and the clock trunk.
 ![placed top](runs/jadraque_tpa_placed.png)
 
 The design is not signed off. Both levels are synthesized at full size and placed on their
-planned floorplans. Clock trees, routing, GDS and the whole sign-off run are the next work, and
+planned floorplans, and the partition has a first clock tree. The top's tree, routing, GDS and
+the whole sign-off run are the next work, and
 every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
@@ -32,7 +33,7 @@ every open item is listed with its figure in `signoff/pending`.
 | SLVT share | at most 25% of cells | 0.6% partition, 0.0% top | runs 6 and 7 in `runs/runs.rst` |
 | Partition cells | planned 22,000 (corrected to 15,000); ceiling 44,000 | 14,719 synthesized | `make synth-tpa_bank`, flow commit b242c13 |
 | Top cells | ceiling 32,000 (size check at 48,000) | 57,664 (52,000 logic) synthesized: missed | `make synth-top`, flow commit b242c13 |
-| Clock insertion | 350 ps in a partition, 595 ps from the block pin | partition trial: 208 to 279 ps, stopped in hold repair | run 8 in `runs/runs.rst` |
+| Clock insertion | 350 ps in a partition (target 250), 595 ps from the block pin | partition 237 to 282 ps at SS; the top has no tree yet | run 9 in `runs/runs.rst` |
 | Setup and hold with extracted parasitics, SS and FF | no negative slack | not routed yet | |
 | Static IR drop | 0.6% partition, 1.4% top | not analysed yet | |
 | DRC and LVS | no class of error beyond a stock block's | no GDS yet | |
@@ -42,8 +43,9 @@ every open item is listed with its figure in `signoff/pending`.
 - The top synthesizes to 57,664 cells (52,000 without buffers and ties) against the size check's
   48,000. Clock gating of the enable registers brought it down from 66,201. Each walker holds
   about 2,200 flops, and the kit's flops have only an inverted output.
-- The partition's first clock tree stops in hold repair at the utilization cap (`RSZ-0025`), so
-  no level has a clock tree, routing or GDS yet, and no whole `signoff` run has been made.
+- The partition's clock tree meets setup (+4.4 ps) and hold (+1.1 ps at FF), but only with 3,589
+  hold cells on scan paths between the gated and the free clock trees, which take its core to
+  75.8%. No level is routed or has a GDS yet, and no whole `signoff` run has been made.
   Flat timing, the scan shift simulation, the insertion-delay script, power and IR drop are not
   run yet.
 - The request-to-data figure is measured from the ports: the first triangle's edge less the
