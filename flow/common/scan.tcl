@@ -45,24 +45,50 @@ proc scan_flops {} {
   return $flops
 }
 
-# chains follow a serpentine through the placed flops in bands 5 um high. Chain i is put
-# between scan_in[i] and whatever that port drove (a partition pin at the top). A port that
-# drove nothing ends its chain at scan_out[i], whose tie cell from the RTL gives way to a buffer.
+# chains follow the clock. Flops that share a clock net (one clock gate's branch, or the free
+# registers) are stitched together, so that a shift path rarely joins two branches of the tree
+# that share nothing but the port. Branches are taken in the order of their centres, and the
+# flops of one branch follow a serpentine in bands 5 um high. Chain i is put between scan_in[i]
+# and whatever that port drove (a partition pin at the top). A port that drove nothing ends its
+# chain at scan_out[i], whose tie cell from the RTL gives way to a buffer.
 proc stitch_scan_chains {in_port out_port chain_count} {
   global buffer_cell
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $buffer_cell]
   set band [ord::microns_to_dbu 5.0]
-  set keyed {}
+  set branches {}
   foreach flop [scan_flops] {
-    lassign [$flop getLocation] x y
-    set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] $flop]
+    dict lappend branches [[[$flop findITerm CLK] getNet] getName] $flop
   }
+
+  set keyed_branches {}
+  dict for {clock_net flops} $branches {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set count [llength $flops]
+    set row [expr {int($y_sum / $count / (2 * $band))}]
+    set x_centre [expr {int($x_sum / $count)}]
+    lappend keyed_branches [list $row [expr {$row % 2 == 0 ? $x_centre : -$x_centre}] $clock_net]
+  }
+
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  foreach branch [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed_branches]]] {
+    set keyed {}
+    foreach flop [dict get $branches [lindex $branch 2]] {
+      lassign [$flop getLocation] x y
+      set row [expr {$y / $band}]
+      lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] $flop]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend ordered [lindex $entry 2]
+    }
   }
+  puts "scan: [dict size $branches] clock branches"
 
   set total [llength $ordered]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
