@@ -63,3 +63,30 @@ runs/jadraque_tpa_placed.png: build/jadraque_tpa/jadraque_tpa_placed.png
 	convert $< -resize 520x520 $@
 runs/tpa_bank_placed.png: build/tpa_bank/tpa_bank_placed.png
 	convert $< -resize 520x520 $@
+
+# request-to-data table per bank, from the bench's internal probes
+.PHONY: req-to-data req-to-data-bad layout-metrics layout-metrics-bad
+PROBE_CELLS := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+build/req_to_data/obj/bench: $(RTL_FILES) rtl/models/fakeregfile_128x64.v tb/jadraque_tpa_tb.sv design.json
+	@mkdir -p build/req_to_data
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DREQUEST_PROBES \
+	  --top-module jadraque_tpa_tb --timescale 1ns/1ps -Mdir build/req_to_data/obj -o bench \
+	  rtl/models/fakeregfile_128x64.v $(PROBE_CELLS) \
+	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  tb/jadraque_tpa_tb.sv > build/req_to_data/build.log 2>&1 || { tail -20 build/req_to_data/build.log; exit 1; }
+req-to-data: build/req_to_data/obj/bench
+	$< +test=latency +period_ns=1 | grep -E '^(REQ_TO_DATA|FIGURE|BENCH)'; test $${PIPESTATUS[0]} -eq 0
+	$< +test=workload +period_ns=1 | grep -E '^(REQ_TO_DATA|FIGURE|BENCH)'; test $${PIPESTATUS[0]} -eq 0
+req-to-data-bad: build/req_to_data/obj/bench
+	output=$$($< +test=latency +period_ns=1 +req_to_data_limit=3); status=$$?; \
+	  echo "$$output" | grep -E '^(REQ_TO_DATA|BENCH)'; \
+	  test $$status -ne 0 && echo "$$output" | grep -q 'cycles exceeds 3$$'
+
+# utilization, channels and SLVT share of the final databases
+layout-metrics: build/tpa_bank/2_floorplan.odb build/tpa_bank/6_final.odb build/jadraque_tpa/6_final.odb
+	$(OPENROAD) scripts/layout_metrics.tcl
+layout-metrics-bad: build/tpa_bank/2_floorplan.odb build/tpa_bank/6_final.odb build/jadraque_tpa/6_final.odb
+	output=$$(EDIT=tests/cases/metrics_channel_wide.tcl $(OPENROAD) scripts/layout_metrics.tcl); status=$$?; \
+	  echo "$$output" | grep -E '^(PASS|FAIL)'; \
+	  test $$status -ne 0 && echo "$$output" | grep -q '^FAIL channel_width: widest'

@@ -113,11 +113,34 @@ module jadraque_tpa_tb;
   int job_bound [MAX_JOBS][PHASES];
   string job_excluded [MAX_JOBS];
 
+`ifdef REQUEST_PROBES
+  // request-to-data probes on the walkers' request registers and return lanes
+  // they reach inside the design, so they are built only with REQUEST_PROBES and never into a netlist run
+  localparam int ROB_ROWS = 8;
+
+  typedef struct {
+    int minimum;
+    int maximum;
+    longint total;
+    int count;
+  } latency_t;
+
+  int probe_limit = LATENCY_LIMIT;
+  bit probe_open [WALKERS][ROB_ROWS];
+  bit probe_crowded [WALKERS][ROB_ROWS];
+  int probe_issue [WALKERS][ROB_ROWS];
+  int probe_bank [WALKERS][ROB_ROWS];
+  int bank_open [BANKS];
+  latency_t alone [BANKS];
+  latency_t crowded [BANKS];
+`endif
+
   task automatic finish_run();
-    if (failures > 0)
+    if (failures > 0) begin
       $display("BENCH FAIL: %0d errors in run %s", failures, test);
-    else
-      $display("BENCH PASS");
+      $fatal(1, "run %s failed", test);
+    end
+    $display("BENCH PASS");
     $finish;
   endtask
 
@@ -297,6 +320,100 @@ module jadraque_tpa_tb;
     return 1'b1;
   endfunction
 
+`ifdef REQUEST_PROBES
+  function automatic latency_t add_sample(input latency_t stats, input int cycles);
+    latency_t sum;
+    sum = stats;
+    sum.minimum = (stats.count == 0 || cycles < stats.minimum) ? cycles : stats.minimum;
+    sum.maximum = (stats.count == 0 || cycles > stats.maximum) ? cycles : stats.maximum;
+    sum.total = stats.total + longint'(cycles);
+    sum.count = stats.count + 1;
+    return sum;
+  endfunction
+
+  function automatic real mean_of(input latency_t stats);
+    return stats.count == 0 ? 0.0 : real'(stats.total) / real'(stats.count);
+  endfunction
+
+  task automatic clear_probes();
+    for (int w = 0; w < WALKERS; w++)
+      for (int t = 0; t < ROB_ROWS; t++)
+        probe_open[w][t] = 1'b0;
+    for (int b = 0; b < BANKS; b++)
+      bank_open[b] = 0;
+  endtask
+
+  // a request is crowded when another request to its bank is in flight at any time before its data returns
+  task automatic probe();
+    if (!rst_n) begin
+      clear_probes();
+      return;
+    end
+
+    // data arrival, written into the reorder buffer at the coming edge
+    for (int w = 0; w < WALKERS; w++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int tag;
+        int bank;
+        int cycles;
+        if (!dut.walker_ret_valid[2 * w + lane])
+          continue;
+        tag = int'(dut.walker_ret_tag[6 * w + 3 * lane +: 3]);
+        bank = int'(dut.walker_ret_bank[6 * w + 3 * lane +: 3]);
+        if (!probe_open[w][tag]) begin
+          fail($sformatf("walker %0d receives tag %0d from bank %0d with no request open", w, tag, bank));
+          continue;
+        end
+        if (bank != probe_bank[w][tag])
+          fail($sformatf("walker %0d receives tag %0d from bank %0d, requested from bank %0d", w, tag, bank,
+                         probe_bank[w][tag]));
+        bank = probe_bank[w][tag];
+        cycles = cycle - probe_issue[w][tag] + 1;
+        if (probe_crowded[w][tag])
+          crowded[bank] = add_sample(crowded[bank], cycles);
+        else
+          alone[bank] = add_sample(alone[bank], cycles);
+        probe_open[w][tag] = 1'b0;
+        bank_open[bank]--;
+      end
+    end
+
+    // request issue, loaded into the request register at the last edge
+    for (int w = 0; w < WALKERS; w++) begin
+      int tag;
+      int bank;
+      if (!dut.walker_rq_valid[w])
+        continue;
+      tag = int'(dut.walker_rq_tag[3 * w +: 3]);
+      bank = int'(dut.walker_rq_bank[3 * w +: 3]);
+      if (probe_open[w][tag])
+        fail($sformatf("walker %0d requests tag %0d again before its data returned", w, tag));
+      probe_open[w][tag] = 1'b1;
+      probe_crowded[w][tag] = bank_open[bank] > 0;
+      probe_issue[w][tag] = cycle;
+      probe_bank[w][tag] = bank;
+      if (bank_open[bank] > 0)
+        for (int other = 0; other < WALKERS; other++)
+          for (int t = 0; t < ROB_ROWS; t++)
+            if (probe_open[other][t] && probe_bank[other][t] == bank)
+              probe_crowded[other][t] = 1'b1;
+      bank_open[bank]++;
+    end
+  endtask
+
+  task automatic report_probes();
+    for (int b = 0; b < BANKS; b++) begin
+      $display("REQ_TO_DATA bank %0d min %0d max %0d mean %0.1f count %0d crowded min %0d max %0d mean %0.1f count %0d",
+               b, alone[b].minimum, alone[b].maximum, mean_of(alone[b]), alone[b].count, crowded[b].minimum,
+               crowded[b].maximum, mean_of(crowded[b]), crowded[b].count);
+      if (alone[b].count == 0)
+        fail($sformatf("bank %0d has no uncrowded request-to-data sample", b));
+      else if (alone[b].maximum > probe_limit)
+        fail($sformatf("bank %0d request to data %0d cycles exceeds %0d", b, alone[b].maximum, probe_limit));
+    end
+  endtask
+`endif
+
   // one clock cycle
   task automatic sample();
     observed_tess_ready = tess_ready;
@@ -435,6 +552,9 @@ module jadraque_tpa_tb;
   always @(negedge clk) begin
     cycle++;
     sample();
+`ifdef REQUEST_PROBES
+    probe();
+`endif
     drive();
     account();
     ->stepped;
@@ -682,6 +802,9 @@ module jadraque_tpa_tb;
     if (random_state == 0)
       random_state = 1;
     $display("run %s seed %0d", test, seed);
+`ifdef REQUEST_PROBES
+    void'($value$plusargs("req_to_data_limit=%d", probe_limit));
+`endif
 
     reset_block();
     case (test)
@@ -744,6 +867,10 @@ module jadraque_tpa_tb;
         $display("FIGURE triangles_per_cycle %0.3f", real'(total) / real'(cycles));
       end
     end
+`ifdef REQUEST_PROBES
+    if (test == "latency" || test == "workload")
+      report_probes();
+`endif
     finish_run();
   end
 
