@@ -45,6 +45,8 @@ step bank_place make place-ci
 step bank_early signoff run ${SIGNOFF_JOBS:+-j $SIGNOFF_JOBS} signoff/tpa_bank.toml --early build/tpa_bank/3_1_global_place.odb
 step bank_floorplan_check make check-placement-ci
 step bank_floorplan_check_bad must_fail make check-placement-bad
+step bank_scan_shift make scan-shift-ci
+step bank_scan_shift_bad make scan-shift-bad
 
 # top on its synthesized netlist
 step top_synth make synth-top
