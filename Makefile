@@ -7,7 +7,7 @@ include flow/flow.mk
 include model/murphi/murphi.mk
 
 .PHONY: help check vectors four-state model-tests bench-bank bench-top place-bank place-top \
-        check-placement-ci check-placement-bad check-placement-top signoff signoff-bank signoff-top images
+        check-placement-ci check-placement-bad check-placement-top signoff images
 
 help:
 	@echo "make check          landing checks (what CI runs)"
@@ -49,12 +49,16 @@ check-placement-top: build/jadraque_tpa/3_place.odb
 
 images: build/tpa_bank/tpa_bank_placed.png build/jadraque_tpa/jadraque_tpa_placed.png
 
-# full build and sign-off of both levels, partition first
-signoff-bank: build/tpa_bank/6_final.odb
-	signoff run signoff/tpa_bank.toml
-signoff-top: build/jadraque_tpa/6_final.odb signoff-bank
-	signoff run signoff/jadraque_tpa.toml
-signoff: signoff-top
+# full build and sign-off of both levels, partition first, then the project's own scripts
+# every check runs even after a failure, and the target fails if any of them did.
+.PHONY: signoff-bank signoff-top own-checks
+signoff-bank: build/tpa_bank/6_final.gds
+	signoff run --record signoff/tpa_bank.toml
+signoff-top: build/jadraque_tpa/6_final.gds $(BANK_VIEWS) signoff-bank
+	signoff run --record signoff/jadraque_tpa.toml
+own-checks: four-state req-to-data layout-metrics scan-shift-bank scan-shift-top insertion-delay flat-timing
+signoff:
+	$(MAKE) -k signoff-bank signoff-top own-checks
 
 .DELETE_ON_ERROR:
 
@@ -90,3 +94,58 @@ layout-metrics-bad: build/tpa_bank/2_floorplan.odb build/tpa_bank/6_final.odb bu
 	output=$$(EDIT=tests/cases/metrics_channel_wide.tcl $(OPENROAD) scripts/layout_metrics.tcl); status=$$?; \
 	  echo "$$output" | grep -E '^(PASS|FAIL)'; \
 	  test $$status -ne 0 && echo "$$output" | grep -q '^FAIL channel_width: widest'
+
+# scan shift simulation through every chain
+SCAN_BANK_NETLIST ?= build/tpa_bank/6_final.v
+SCAN_TOP_NETLIST ?= build/jadraque_tpa/6_final.v
+.PHONY: scan-shift-bank scan-shift-top scan-shift-ci scan-shift-bad
+scan-shift-bank: $(SCAN_BANK_NETLIST)
+	scripts/scan_shift.sh tpa_bank $(SCAN_BANK_NETLIST)
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST)
+	scripts/scan_shift.sh jadraque_tpa $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST)
+scan-shift-ci: build/tpa_bank/3_1_global_place.v
+	scripts/scan_shift.sh tpa_bank $<
+# two scan inputs exchanged between chains must fail the check (status 1, not 2)
+scan-shift-bad: build/tpa_bank/3_1_global_place.v
+	SCAN_EDIT=tests/cases/scan_swapped_si.edit scripts/scan_shift.sh tpa_bank $<; test $$? -eq 1
+
+# flat timing and insertion delay across both levels, one sta session per mode and corner
+STA ?= sta -exit -no_init -no_splash -threads 2
+FLAT_DIR := build/flat
+FLAT_LEVELS := build/jadraque_tpa/6_final.odb build/tpa_bank/6_final.odb
+
+.PHONY: flat-timing insertion-delay flat-timing-bad insertion-delay-bad
+
+insertion-delay: $(FLAT_LEVELS)
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for corner in ss ff; do \
+	  FLAT_CORNER=$$corner $(STA) scripts/insertion_delay.tcl > $(FLAT_DIR)/insertion_delay_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(note|clock|level|u_bank|top|PASS|FAIL|ERROR)' $(FLAT_DIR)/insertion_delay_$$corner.log; \
+	done; \
+	exit $$status
+
+flat-timing: $(FLAT_LEVELS)
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl \
+	      > $(FLAT_DIR)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(note|flat|wns|PASS|FAIL|ERROR)' $(FLAT_DIR)/flat_timing_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# each case must fail for the reason it gives
+insertion-delay-bad: $(FLAT_LEVELS)
+	@mkdir -p $(FLAT_DIR)/bad
+	! EDIT=tests/cases/insertion_short_limit.tcl FLAT_OUT=$(FLAT_DIR)/bad $(STA) scripts/insertion_delay.tcl \
+	  > $(FLAT_DIR)/bad/insertion_delay.log 2>&1
+	grep '^FAIL u_bank0 partition' $(FLAT_DIR)/bad/insertion_delay.log
+
+flat-timing-bad: $(FLAT_LEVELS)
+	@mkdir -p $(FLAT_DIR)/bad
+	! EDIT=tests/cases/flat_timing_unclocked_sram.tcl FLAT_OUT=$(FLAT_DIR)/bad $(STA) scripts/flat_timing.tcl \
+	  > $(FLAT_DIR)/bad/flat_timing.log 2>&1
+	grep -A3 '^ERROR check_setup' $(FLAT_DIR)/bad/flat_timing.log

@@ -4,15 +4,25 @@ YOSYS ?= yosys -q
 FLOW_BLOCKS := tpa_bank jadraque_tpa
 FLOW_CORNERS := ss tt ff
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
+KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 RTL_FILES := $(wildcard rtl/*.v)
 
 tpa_bank_SDC ?= constraints/tpa_bank.func.sdc
 jadraque_tpa_SDC ?= constraints/jadraque_tpa.func.sdc
-tpa_bank_ABSTRACT_STAGE ?= 3_place
 
 BANK_VIEWS := build/tpa_bank/views/tpa_bank.lef $(foreach corner,$(FLOW_CORNERS),build/tpa_bank/views/tpa_bank_$(corner).lib)
+BANK_EARLY_VIEWS := $(subst /views/,/early_views/,$(BANK_VIEWS))
 tpa_bank_VIEWS :=
-jadraque_tpa_VIEWS := $(BANK_VIEWS)
+jadraque_tpa_VIEWS := $(BANK_EARLY_VIEWS)
+tpa_bank_GDS :=
+jadraque_tpa_GDS := build/tpa_bank/6_final.gds build/tpa_bank/views/tpa_bank.lef
 
 # content stamps
 # a stage depends on a stamp that lists the checksums of its inputs. The stamp is rewritten
@@ -57,15 +67,34 @@ build/$(1)/stamps/cts: build/$(1)/3_place.odb $$($(1)_INPUTS) flow/$(1)/clock.tc
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts
 	$$($(1)_RUN) $$(OPENROAD) -log build/$(1)/logs/4_cts.log flow/stages/cts.tcl
 
-build/$(1)/stamps/route: build/$(1)/4_cts.odb $$($(1)_INPUTS) flow/stages/route.tcl FORCE
+build/$(1)/stamps/global_route: build/$(1)/4_cts.odb $$($(1)_INPUTS) flow/stages/route.tcl FORCE
+	$$(stamp)
+build/$(1)/5_1_global_route.odb: build/$(1)/stamps/global_route
+	$$($(1)_RUN) FLOW_STEP=global $$(OPENROAD) -log build/$(1)/logs/5_1_global_route.log flow/stages/route.tcl
+
+build/$(1)/stamps/route: build/$(1)/5_1_global_route.odb $$($(1)_INPUTS) flow/stages/route.tcl FORCE
 	$$(stamp)
 build/$(1)/5_route.odb: build/$(1)/stamps/route
-	$$($(1)_RUN) $$(OPENROAD) -log build/$(1)/logs/5_route.log flow/stages/route.tcl
+	$$($(1)_RUN) FLOW_STEP=detail $$(OPENROAD) -log build/$(1)/logs/5_route.log flow/stages/route.tcl
 
 build/$(1)/stamps/finish: build/$(1)/5_route.odb $$($(1)_INPUTS) flow/stages/finish.tcl FORCE
 	$$(stamp)
 build/$(1)/6_final.odb: build/$(1)/stamps/finish
 	$$($(1)_RUN) $$(OPENROAD) -log build/$(1)/logs/6_final.log flow/stages/finish.tcl
+build/$(1)/6_final.v build/$(1)/6_final.def build/$(1)/6_final.spef: build/$(1)/6_final.odb ;
+
+# stream
+# the SRAM has no layout in the kit, so its cell stays empty in the GDS.
+build/$(1)/stamps/gds: build/$(1)/6_final.odb $$($(1)_GDS) FORCE
+	$$(stamp)
+build/$(1)/6_final.gds: build/$(1)/stamps/gds
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output build/$(1)/klayout.lyt --reference-dir build/$(1) \
+	  --lef-files $$(KIT_LEFS) $$(filter %.lef,$$($(1)_GDS))
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' $$(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def \
+	  -rd in_files="$$(KIT_GDS) $$(filter %.gds,$$($(1)_GDS))" -rd seal_file= -rd out_file=$$@ -rd layer_map= \
+	  -rd tech_file=build/$(1)/klayout.lyt -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/6_stream.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/6_stream.log; exit 1; }
 
 build/$(1)/stamps/image: build/$(1)/3_place.odb flow/stages/views.tcl FORCE
 	$$(stamp)
@@ -73,31 +102,45 @@ build/$(1)/$(1)_placed.png: build/$(1)/stamps/image
 	$$($(1)_RUN) FLOW_VIEW=image QT_QPA_PLATFORM=offscreen $$(OPENROAD) -log build/$(1)/logs/image.log \
 	  flow/stages/views.tcl
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) image-$(1)
+.PHONY: global-route-$(1) gds-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) image-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 place-$(1): build/$(1)/3_place.odb
 cts-$(1): build/$(1)/4_cts.odb
+global-route-$(1): build/$(1)/5_1_global_route.odb
 route-$(1): build/$(1)/5_route.odb
 final-$(1): build/$(1)/6_final.odb
+gds-$(1): build/$(1)/6_final.gds
 image-$(1): build/$(1)/$(1)_placed.png
 endef
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block))))
 
-# bank views for the top
-# one session per corner, since with several corners loaded every view gets the slow
+# partition views
+# the top is built against the views of the partition's clock-tree stage, so that it need not
+# wait for the partition's routing, and is signed off against those of the routed partition.
+# Both abstracts block M1 to M6 over the whole core and have the same pins. Each timing view is
+# written in a session of its own, since with several corners loaded every view gets the slow
 # clock-to-output.
-build/tpa_bank/stamps/views: build/tpa_bank/$(tpa_bank_ABSTRACT_STAGE).odb $(tpa_bank_INPUTS) flow/stages/views.tcl FORCE
-	$(stamp)
-build/tpa_bank/views/tpa_bank.lef: build/tpa_bank/stamps/views
-	@mkdir -p build/tpa_bank/views
-	$(tpa_bank_RUN) FLOW_VIEW=lef FLOW_SOURCE=$(tpa_bank_ABSTRACT_STAGE) $(OPENROAD) \
-	  -log build/tpa_bank/logs/views_lef.log flow/stages/views.tcl
-build/tpa_bank/views/tpa_bank_%.lib: build/tpa_bank/stamps/views
-	@mkdir -p build/tpa_bank/views
-	$(tpa_bank_RUN) FLOW_VIEW=lib FLOW_CORNER=$* FLOW_SOURCE=$(tpa_bank_ABSTRACT_STAGE) $(OPENROAD) \
-	  -log build/tpa_bank/logs/views_$*.log flow/stages/views.tcl
+define bank_views
+build/tpa_bank/stamps/$(1): build/tpa_bank/$(2).odb $$(tpa_bank_INPUTS) flow/stages/views.tcl FORCE
+	$$(stamp)
+build/tpa_bank/$(1)/tpa_bank.lef: build/tpa_bank/stamps/$(1)
+	@mkdir -p build/tpa_bank/$(1)
+	$$(tpa_bank_RUN) FLOW_VIEW=lef FLOW_SOURCE=$(2) FLOW_VIEW_DIR=build/tpa_bank/$(1) $$(OPENROAD) \
+	  -log build/tpa_bank/logs/$(1)_lef.log flow/stages/views.tcl
+build/tpa_bank/$(1)/tpa_bank_%.lib: build/tpa_bank/stamps/$(1)
+	@mkdir -p build/tpa_bank/$(1)
+	$$(tpa_bank_RUN) FLOW_VIEW=lib FLOW_CORNER=$$* FLOW_SOURCE=$(2) FLOW_VIEW_DIR=build/tpa_bank/$(1) $$(OPENROAD) \
+	  -log build/tpa_bank/logs/$(1)_$$*.log flow/stages/views.tcl
+endef
+$(eval $(call bank_views,early_views,4_cts))
+$(eval $(call bank_views,views,6_final))
+
+# netlist of the partition's globally placed database, whose chains CI shifts
+build/tpa_bank/3_1_global_place.v: build/tpa_bank/3_1_global_place.odb
+	$(tpa_bank_RUN) FLOW_VIEW=netlist FLOW_SOURCE=3_1_global_place $(OPENROAD) \
+	  -log build/tpa_bank/logs/netlist.log flow/stages/views.tcl
 
 .PHONY: views-tpa_bank place-ci synth-top
 views-tpa_bank: $(BANK_VIEWS)

@@ -10,13 +10,15 @@ set black_boxes {tpa_bank}
 set clock_period_ps 1000
 
 # partition views
-set extra_lefs [list build/tpa_bank/views/tpa_bank.lef]
+set extra_lefs [list build/tpa_bank/early_views/tpa_bank.lef]
 proc extra_libraries {corner} {
-  return [list build/tpa_bank/views/tpa_bank_$corner.lib]
+  return [list build/tpa_bank/early_views/tpa_bank_$corner.lib]
 }
 
 # floorplan
-set core_utilization 0.52
+# the walkers' reorder buffers and the crossbar crowd the middle of the band, where global
+# routing overflowed with the band at 56%.
+set core_utilization 0.42
 set halo_x 1.08
 set halo_y 1.08
 set min_layer M1
@@ -24,5 +26,10 @@ set max_layer M7
 set supply_pin_layer M9
 
 # placement
+# repair counts the partitions into the utilization. 91% of the core leaves the band at
+# about 85%.
+set place_utilization 91
+set repair_utilization 91
 set place_density 0.55
+set place_options {-routability_driven}
 set scan_chains 16

@@ -15,14 +15,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup repair
-repair_timing -setup -setup_margin 0 -max_utilization 85
+repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
 
 # hold repair
 # the gated branches and the free registers share no clock path, so the 5% derates count in
 # full on every scan shift path between them. The kit's delay cells, barred for synthesis and
 # setup repair, mend most of those with one cell where buffers take four or five.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_utilization 85 -max_buffer_percent 30
+repair_timing -hold -hold_margin 5 -max_utilization $repair_utilization -max_buffer_percent 30
 set_dont_use $dont_use_cells
 detailed_placement
 
@@ -30,7 +30,7 @@ detailed_placement
 # hold buffers are kept, since removing them would open the shift paths again. The margin
 # covers the last legalization, which cost 0.8 ps without one.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -max_utilization 85 -skip_buffer_removal
+repair_timing -setup -setup_margin 5 -max_utilization $repair_utilization -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect

@@ -8,7 +8,7 @@ if {$::env(FLOW_STEP) eq "global"} {
   connect_clock_gate_enables scan_en
 
   # global placement
-  global_placement -timing_driven -density $place_density
+  global_placement -timing_driven {*}$place_options -density $place_density
 
   # scan chains
   stitch_scan_chains scan_in scan_out $scan_chains
@@ -35,7 +35,7 @@ check_placement -verbose
 
 # setup repair
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -max_utilization 70
+repair_timing -setup -setup_margin 0 -max_utilization $place_utilization
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,28 +1,44 @@
 source flow/common/session.tcl
 
-load_stage 4_cts
-set_dont_use $dont_use_cells
+if {$::env(FLOW_STEP) eq "global"} {
+  load_stage 4_cts
+  set_dont_use $dont_use_cells
 
-# global route
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment M2-$max_layer 0.25
-global_route -congestion_report_file $build_dir/reports/5_route_congestion.rpt
+  # global route
+  set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+  set_global_routing_layer_adjustment M2-$max_layer 0.25
+  global_route -allow_congestion -congestion_iterations 20 \
+    -congestion_report_file $build_dir/reports/5_1_global_route_congestion.rpt
 
-# repair on global-route parasitics
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
-check_placement -verbose
-global_connect
-check_grid
+  # repair on global-route parasitics
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin 10 -max_utilization $repair_utilization
+  set_dont_use $dont_use_cells
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_global_route_repair.rpt
+  check_placement -verbose
+  global_connect
+  check_grid
+
+  # reports
+  estimate_parasitics -global_routing
+  set report_dir $build_dir/reports
+  report_checks -path_delay max -corner ss -group_path_count 20 -fields {slew cap fanout} \
+    -format full_clock_expanded > $report_dir/5_1_global_route_setup.rpt
+  report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded \
+    > $report_dir/5_1_global_route_hold.rpt
+  report_stage 5_1_global_route
+  save_stage 5_1_global_route
+  exit
+}
+
+load_stage 5_1_global_route
 
 # detailed route
-detailed_route -bottom_routing_layer M2 -top_routing_layer $max_layer \
-  -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 0
-
-report_stage 5_route
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 3 -verbose 1
 save_stage 5_route

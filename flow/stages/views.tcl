@@ -1,7 +1,6 @@
 source flow/common/session.tcl
 
 set view $::env(FLOW_VIEW)
-file mkdir $build_dir/views
 
 # layout picture
 if {$view eq "image"} {
@@ -14,10 +13,20 @@ if {$view eq "image"} {
   exit
 }
 
+# netlist without physical cells
+if {$view eq "netlist"} {
+  read_db $build_dir/$::env(FLOW_SOURCE).odb
+  write_verilog -remove_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_L} \
+    $build_dir/$::env(FLOW_SOURCE).v
+  exit
+}
+
 # abstract
+set view_dir $::env(FLOW_VIEW_DIR)
+file mkdir $view_dir
 if {$view eq "lef"} {
   read_db $build_dir/$::env(FLOW_SOURCE).odb
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   exit
 }
 
@@ -26,10 +35,10 @@ if {$view eq "lef"} {
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 load_stage $::env(FLOW_SOURCE)
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
+if {$::env(FLOW_SOURCE) eq "6_final"} {
+  read_spef $build_dir/6_final.spef
 } else {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corners -cell_name $design $build_dir/views/${design}_$corners.lib
+write_timing_model -library_name ${design}_$corners -cell_name $design $view_dir/${design}_$corners.lib

@@ -26,5 +26,8 @@ set pin_layer M4
 set supply_pin_layer M6
 
 # placement
+set place_utilization 70
+set repair_utilization 85
 set place_density 0.66
+set place_options {}
 set scan_chains 4
