@@ -67,6 +67,10 @@ runs/jadraque_tpa_placed.png: build/jadraque_tpa/jadraque_tpa_placed.png
 	convert $< -resize 520x520 $@
 runs/tpa_bank_placed.png: build/tpa_bank/tpa_bank_placed.png
 	convert $< -resize 520x520 $@
+runs/jadraque_tpa_routed.png: build/jadraque_tpa/jadraque_tpa_routed.png
+	convert $< -resize 520x520 $@
+runs/tpa_bank_routed.png: build/tpa_bank/tpa_bank_routed.png
+	convert $< -resize 520x520 $@
 
 # request-to-data table per bank, from the bench's internal probes
 .PHONY: req-to-data req-to-data-bad layout-metrics layout-metrics-bad

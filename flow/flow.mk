@@ -99,8 +99,13 @@ build/$(1)/6_final.gds: build/$(1)/stamps/gds
 build/$(1)/stamps/image: build/$(1)/3_place.odb flow/stages/views.tcl FORCE
 	$$(stamp)
 build/$(1)/$(1)_placed.png: build/$(1)/stamps/image
-	$$($(1)_RUN) FLOW_VIEW=image QT_QPA_PLATFORM=offscreen $$(OPENROAD) -log build/$(1)/logs/image.log \
-	  flow/stages/views.tcl
+	$$($(1)_RUN) FLOW_VIEW=image FLOW_SOURCE=3_place FLOW_IMAGE=placed QT_QPA_PLATFORM=offscreen $$(OPENROAD) \
+	  -log build/$(1)/logs/image.log flow/stages/views.tcl
+build/$(1)/stamps/routed_image: build/$(1)/6_final.odb flow/stages/views.tcl FORCE
+	$$(stamp)
+build/$(1)/$(1)_routed.png: build/$(1)/stamps/routed_image
+	$$($(1)_RUN) FLOW_VIEW=image FLOW_SOURCE=6_final FLOW_IMAGE=routed QT_QPA_PLATFORM=offscreen $$(OPENROAD) \
+	  -log build/$(1)/logs/routed_image.log flow/stages/views.tcl
 
 .PHONY: global-route-$(1) gds-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) image-$(1)
 synth-$(1): build/$(1)/1_synth.v

@@ -23,6 +23,10 @@ set halo_x 1.08
 set halo_y 1.08
 set min_layer M1
 set max_layer M7
+
+# routing
+# the first detailed routing pass alone takes about an hour here.
+set route_iterations 1
 set supply_pin_layer M9
 
 # placement

@@ -40,5 +40,5 @@ load_stage 5_1_global_route
 
 # detailed route
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 3 -verbose 1
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 save_stage 5_route

@@ -4,10 +4,10 @@ set view $::env(FLOW_VIEW)
 
 # layout picture
 if {$view eq "image"} {
-  read_db $build_dir/3_place.odb
-  save_image -resolution 0.12 -display_option {Nets/* false} -display_option {Misc/Instances/Names false} \
-    $build_dir/${design}_placed.png
-  if {![file exists $build_dir/${design}_placed.png]} {
+  set image $build_dir/${design}_$::env(FLOW_IMAGE).png
+  read_db $build_dir/$::env(FLOW_SOURCE).odb
+  save_image -resolution 0.12 -display_option {Nets/* false} -display_option {Misc/Instances/Names false} $image
+  if {![file exists $image]} {
     utl::error FLW 9 "no image was written"
   }
   exit

@@ -22,6 +22,9 @@ set halo_x 1.08
 set halo_y 1.62
 set min_layer M1
 set max_layer M6
+
+# routing
+set route_iterations 3
 set pin_layer M4
 set supply_pin_layer M6
 
