@@ -97,7 +97,8 @@ The Makefile builds the following views from the routed database of each level.
    * - Netlist
      - Verilog netlist of the top, with ``tpa_bank`` as a separate module and the SRAMs as cells
    * - SPEF
-     - Parasitics of the top and of ``tpa_bank``, for maximum and minimum RC
+     - Parasitics of the top and of ``tpa_bank``, from one set of extraction rules, which the kit
+       gives for one corner only
    * - SDC
      - Constraints for the ``func`` and ``shift`` modes
 
@@ -107,10 +108,10 @@ which the chip must read for its own views.
 Sign-off status
 ---------------
 
-The block is not signed off. Both levels are synthesized at full size and placed, the partition at
--3.4 ps and the top at +74.8 ps of worst setup slack with ideal clocks at SS. No level has a routed
-database, GDS, extracted parasitics or hand-off views from a routed partition yet, so the views
-that the make targets write today are abstracts of the placed partition and serve only the top's
-placement. The top synthesizes to 57,664 cells against the ceiling of 32,000 in the
-specification's limits. Every open item stands with its figure in the sign-off folder's list of
-open items.
+The block is not signed off. The partition is routed and streamed to GDS, and its views (LEF,
+Liberty per corner, netlist and SPEF) are written from the routed database. Its whole sign-off run
+is open on the shorts that detailed routing left. The top is globally routed, built on the
+partition's views of its clock-tree stage, and has no GDS or views of its own yet. Its clock tree
+misses the planned trunk and balance figures. The top synthesizes to 57,664 cells against the
+ceiling of 32,000 in the specification's limits. Every open item stands with its figure in the
+sign-off folder's list of open items.

@@ -334,8 +334,10 @@ Scan
 The scan ports are declared in the RTL and the flow inserts the chains. Each partition has four
 chains, and its ``scan_out`` is tied to 0 in the RTL. Block chain c (0 to 15) enters bank c mod 8
 on chain 2 (c div 8), leaves it into chain 2 (c div 8) + 1 of the same bank, and drives
-``scan_out[c]``. The flow adds the top's own flops to the chains. No chain ends on the first stage
-of a synchronizer.
+``scan_out[c]``. The flow adds the top's own flops to the chains. Flops that share a clock branch
+(one clock gate's, or the free registers') are stitched together, in the order of the branches'
+centres and by location within a branch, so that few shift paths join branches that share
+nothing but the port. No chain ends on the first stage of a synchronizer.
 
 Latency
 -------
@@ -598,7 +600,7 @@ wider and lower, keeping the die within 1.25.
    * - Die
      - 256 x 306 um
      - 267.5 x 303.0 um
-     - 257.4 x 250.0 um
+     - 271.2 x 250.0 um (band of 74.5 um)
 
 Synthesis gates every group of at least eight registers that share an enable with the kit's
 ``ICGx1_ASAP7_75t_R``, because the kit has no enable flop and a hold multiplexer with the inverter

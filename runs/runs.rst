@@ -3,8 +3,10 @@ Runs
 
 Every run of the flow that decided something, in order. Timing is at SS with 5% OCV and 30 ps of
 setup uncertainty, with ideal clocks before the clock tree. Hold is the worst hold slack at FF.
-Overflow is the placer's final density overflow (no global route has run yet). No run has reached
-routing, so no DRC count exists yet. Area is the placed standard-cell area.
+Overflow is the placer's final density overflow, or the global router's where the run reached it.
+DRC is the detailed router's last count of violations. Area is the standard-cell area at the stage
+reached. From run 11 on, timing is ``signoff``'s, on its own extraction, where the run was signed
+off.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +122,43 @@ routing, so no DRC count exists yet. Area is the placed standard-cell area.
      - 3,704
      - bank-clock-tree-hold-repair
 
+   * - 10
+     - tpa_bank
+     - clock tree
+     - +5.4
+     - 0
+     - +4.3
+     -
+     -
+     - 17,175
+     - 3,362
+     - bank-clock-tree-scan-by-branch
+   * - 11
+     - tpa_bank
+     - GDS and whole sign-off (OPEN)
+     - +4.3
+     - 0
+     - +5.8
+     - none
+     - 35
+     - 17,481
+     - 3,394
+     - bank-route-first
+   * - 12
+     - jadraque_tpa
+     - global routing
+     - +0.4
+     - 0
+     - +9.8
+     - none
+     -
+     - 61,262
+     - 9,075
+     - top-band-and-clock
+
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
 and run 9 the clock stage of the commit that adds its record.
+Run 10 used commit 6e3791a. Runs 11 and 12 used the flow of the commit that adds the record
+bank-route-first, with the partition's stages before routing adopted from run 10, and the top's
+band and clock of commit 3715ab5.

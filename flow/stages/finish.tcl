@@ -3,8 +3,12 @@ source flow/common/session.tcl
 load_stage 5_route
 
 # fill
-# decap cells are left out, since placed after routing they can break spacing to the wires.
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# every Vt has its own fillers, so that each gap takes the implant of its neighbours. Decap
+# cells are left out, since placed after routing they can break spacing to the wires.
+set filler_cells {}
+foreach vt {L SL R} {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

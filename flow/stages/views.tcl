@@ -16,7 +16,7 @@ if {$view eq "image"} {
 # netlist without physical cells
 if {$view eq "netlist"} {
   read_db $build_dir/$::env(FLOW_SOURCE).odb
-  write_verilog -remove_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_L} \
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L} \
     $build_dir/$::env(FLOW_SOURCE).v
   exit
 }

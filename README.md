@@ -10,47 +10,71 @@ crossbar and the clock trunk.
 
 ![placed top](runs/jadraque_tpa_placed.png)
 
-The design is not signed off. Both levels are synthesized at full size and placed on their
-planned floorplans, and the partition has a first clock tree. The top's tree, routing, GDS and
-the whole sign-off run are the next work, and
-every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The partition is routed, streamed to GDS and through a whole
+`signoff` run, whose verdict is OPEN: every check passes except routing and LVS, which find the
+shorts that four detailed-routing passes left. The top is placed, has its clock tree and is
+globally routed without overflow; its detailed routing, GDS and sign-off run, and the flat timing
+and insertion-delay scripts that need both levels, are the next work. Every open item is listed
+with its figure in `signoff/pending`.
+
+The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput, workload mix | at least 2.75 triangles per cycle | 2.88 | top bench `workload`, RTL of commit 443e57a |
-| Request to data, worst bank, no contention | at most 9 cycles | at most 8 (bound from the ports, every bank first outer and first inner at least four times) | top bench `latency`, RTL of commit 443e57a |
-| Bank rq_ to rt_ latency | 2 to 5 cycles | 2 to 5 | bank bench `latency`, RTL of commit 443e57a |
-| Line and branch coverage, both levels | at least 90% | 100% and 100% | `signoff --only coverage`, RTL of commit 443e57a |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | `signoff --only mutants`, commit a58e7dc |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | `signoff --only mutants`, commit a58e7dc |
-| Partition worst setup slack at placement (SS, 5% OCV, ideal clocks) | no worse than -50 ps | -3.4 ps | run 6 in `runs/runs.rst` |
-| Top worst setup slack at placement | no worse than -50 ps | +74.8 ps | run 7 in `runs/runs.rst` |
-| Partition utilization at floorplan | 52% | 52.1% | run 6 in `runs/runs.rst` |
-| Die aspect ratio | at most 1.25 | 1.03 (257.4 x 250.0 um) | run 7 in `runs/runs.rst` |
-| Plain top channels | at most 12 um | 4.03 um between partitions in a column | run 7 in `runs/runs.rst` |
-| SLVT share | at most 25% of cells | 0.6% partition, 0.0% top | runs 6 and 7 in `runs/runs.rst` |
-| Partition cells | planned 22,000 (corrected to 15,000); ceiling 44,000 | 14,719 synthesized | `make synth-tpa_bank`, flow commit b242c13 |
+| Sustained throughput, workload mix | at least 2.75 triangles per cycle | 2.88 | top bench `workload` in `signoff --only bench`, RTL of 443e57a (frozen) |
+| Request to data per bank, no contention | at most 9 cycles | 4 to 7 on every bank, mean 5.0 to 5.4 | `make req-to-data`, commit 42a78c2 |
+| Bank rq_ to rt_ latency | 2 to 5 cycles | 2 to 5 | partition `signoff` run 2 (runs/signoff.csv) |
+| Line and branch coverage, both levels | at least 90% | 100% and 100% | `signoff --only coverage` in CI |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition `signoff` run 2 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | `signoff --only mutants`, commit 3715ab5 |
+| Partition setup and hold, extracted, 5% OCV | no negative slack | +4.3 ps setup at SS, +5.8 ps hold at FF, both modes | partition `signoff` run 2 |
+| Top setup and hold | no negative slack | +0.4 ps setup at SS, +9.8 ps hold at FF at global routing (estimated parasitics) | run 12 in `runs/runs.rst` |
+| Partition utilization at floorplan | 52% | 52.1% (69.5% after routing) | `scripts/layout_metrics.tcl` on run 11 |
+| Die aspect ratio | at most 1.25 | 1.085 (271.2 x 250.0 um) | run 12 |
+| Plain top channels | at most 12 um | 4.08 um at most | `scripts/layout_metrics.tcl` on run 12 |
+| SLVT share | at most 25% of cells, and of each loop | partition 2.3%, top 0.5%, grant loop 12.3% | `scripts/layout_metrics.tcl` on runs 11 and 12 |
+| Partition cells | ceiling 44,000 | 14,717 synthesized, 17,481 placed | partition `signoff` run 2 |
 | Top cells | ceiling 32,000 (size check at 48,000) | 57,664 (52,000 logic) synthesized: missed | `make synth-top`, flow commit b242c13 |
-| Clock insertion | 350 ps in a partition (target 250), 595 ps from the block pin | partition 237 to 282 ps at SS; the top has no tree yet | run 9 in `runs/runs.rst` |
-| Setup and hold with extracted parasitics, SS and FF | no negative slack | not routed yet | |
-| Static IR drop | 0.6% partition, 1.4% top | not analysed yet | |
-| DRC and LVS | no class of error beyond a stock block's | no GDS yet | |
+| Partition clock insertion | 350 ps (target 250) | 244.6 ps mean arrival at SS, 39 ps skew | partition `signoff` run 2 |
+| Top trunk to a partition pin | 200 ps | 194 to 225 ps at SS after the tree: missed | run 12 |
+| Top flops against the partitions' flops | -50 to +45 ps | 444 to 588 ps at SS against about 455 ps: missed | run 12 |
+| Block pin to any flop or SRAM | 595 ps | 588 ps at the top's flops at placement; flat run not made | run 12 |
+| Partition power on its bench workload | | 8.87 mW, each SRAM 0.51 mW (budget 1.5 mW) | partition `signoff` run 2 |
+| Static IR drop | 0.6% partition, 1.4% top | 0.39% partition; top not run | partition `signoff` run 2 |
+| DRC | no class of error beyond a stock block's | partition clean (18,048 markers in classes that stock blocks break too) | partition `signoff` run 2 |
+| Routing and LVS | no marker, no short | partition: 25 markers, 7 shorts in routing and 5 in LVS: open | partition `signoff` run 2 |
+| Scan shift through every chain | every chain | partition 4 of 4 on its final netlist; top not run | `make scan-shift-bank`, run 11 |
+
+Partition `signoff` run 2 is the whole run recorded in `runs/signoff.csv` on the database of run 11.
 
 ## Open items and known weaknesses
 
 - The top synthesizes to 57,664 cells (52,000 without buffers and ties) against the size check's
   48,000. Clock gating of the enable registers brought it down from 66,201. Each walker holds
   about 2,200 flops, and the kit's flops have only an inverted output.
-- The partition's clock tree meets setup (+4.4 ps) and hold (+1.1 ps at FF), but only with 3,589
-  hold cells on scan paths between the gated and the free clock trees, which take its core to
-  75.8%. No level is routed or has a GDS yet, and no whole `signoff` run has been made.
-  Flat timing, the scan shift simulation, the insertion-delay script, power and IR drop are not
-  run yet.
-- The request-to-data figure is measured from the ports: the first triangle's edge less the
-  beat's acceptance edge less the fixed front and back latencies gives a bound on both first
-  reads of a job. There is no per-bank table from internal probes yet.
+- The partition routes at 69.5% utilization, and four detailed-routing passes (10,859, 1,848,
+  1,376 and 35 violations, about 100 minutes on 8 threads) leave 25 markers and 7 shorts on M2
+  and M3. They are the next work, by more passes or by an ECO on the routed database. No ECO stage
+  exists yet.
+- The top is globally routed but not detail-routed: its first pass alone takes about an hour. The
+  top is built on the partition's views of its clock-tree stage and signed off on those of the
+  routed partition. The two abstracts differ: the routed one blocks M1 to M6 0.43 um further out
+  at the north and south edges, where the router left the core. The early abstract must block the
+  whole die before the top is routed.
+- The top's clock tree misses its plan. The partition pins arrive at 194 to 225 ps (200 ps
+  allowed) and the top's flops at 444 to 588 ps, against the partitions' flops at about 455 ps
+  (window -50 to +45 ps). The deep gated branches of the walkers' reorder buffers are the latest.
+  The next step is a trim of the tree builder's delay chains branch by branch, and a trunk with
+  one tap per row of partitions (runs/top-band-and-clock.rst).
+- The partition's own finish report times hold at -34 ps into the SRAM write data at FF, where
+  the SRAM's 50 ps hold check carries the 10% derate. `signoff`, on its own extraction, gives
+  +5.8 ps. The difference is not yet explained.
+- Flat timing, the insertion-delay script and the top's scan shift run need the top's final
+  netlist and parasitics, and have not been run on final data.
+- The partition's power comes from its own bench's workload, 81 ns long.
 - Two top mutants (a queue's eighth slot) survive without a proof that they are unreachable,
   and the top passes the mutant bar with no margin. The other survivors are explained in the
   specification's verification section.
@@ -71,12 +95,13 @@ Rumur from Debian's packages for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make check` | the landing checks that CI runs (`.ci/run` calls it): model tests, the four-state reset simulation, both benches with coverage and mutants, `tpa_bank` through global placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist; it ends with a line `N passed, N failed` |
+| `make check` | the landing checks that CI runs (`.ci/run` calls it): model tests, the four-state reset simulation, both benches with coverage and mutants, `tpa_bank` through global placement with its early sign-off, floorplan check and scan shift simulation (and the cases that must fail), and the top's early sign-off on its netlist; it ends with a line `N passed, N failed` |
 | `make vectors` | regenerates `tests/cases` from the reference model |
 | `make model` | runs the two Murphi protocol models (outside CI, about five minutes) |
 | `make place-bank`, `make place-top` | synthesis, floorplan, power grid and placement of each level |
-| `make images` | layout pictures of the placed levels |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff` (the stages after placement are not complete yet) |
+| `make route-tpa_bank`, `make gds-tpa_bank`, `make views-tpa_bank` | the partition's routing, its GDS and its hand-off views (LEF, Liberty per corner) |
+| `make req-to-data`, `make scan-shift-bank`, `make layout-metrics`, `make insertion-delay`, `make flat-timing` | the project's own checks, each with a `-bad` case where it has one |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels, then the project's own checks |
 
 `build/` holds every result and is never committed. The flow saves a database after each stage
 and redoes a stage only when the content of its inputs changes.
