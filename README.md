@@ -58,7 +58,9 @@ Partition `signoff` run 2 is the whole run recorded in `runs/signoff.csv` on the
 - The partition routes at 69.5% utilization, and four detailed-routing passes (10,859, 1,848,
   1,376 and 35 violations, about 100 minutes on 8 threads) leave 25 markers and 7 shorts on M2
   and M3. They are the next work, by more passes or by an ECO on the routed database. No ECO stage
-  exists yet.
+  exists yet. A first try that removed and rerouted the wires of the 25 nets took the router
+  through the whole partition again (70% of its first pass in 20 minutes, with 503 violations) and
+  was stopped.
 - The top is globally routed but not detail-routed: its first pass alone takes about an hour. The
   top is built on the partition's views of its clock-tree stage and signed off on those of the
   routed partition. The two abstracts differ: the routed one blocks M1 to M6 0.43 um further out
