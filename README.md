@@ -38,10 +38,10 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | SLVT share | at most 25% of cells, and of each loop | partition 2.3%, top 0.5%, grant loop 12.3% | `scripts/layout_metrics.tcl` on runs 11 and 12 |
 | Partition cells | ceiling 44,000 | 14,717 synthesized, 17,481 placed | partition `signoff` run 2 |
 | Top cells | ceiling 32,000 (size check at 48,000) | 57,664 (52,000 logic) synthesized: missed | `make synth-top`, flow commit b242c13 |
-| Partition clock insertion | 350 ps (target 250) | 244.6 ps mean arrival at SS, 39 ps skew | partition `signoff` run 2 |
-| Top trunk to a partition pin | 200 ps | 194 to 225 ps at SS after the tree: missed | run 12 |
-| Top flops against the partitions' flops | -50 to +45 ps | 444 to 588 ps at SS against about 455 ps: missed | run 12 |
-| Block pin to any flop or SRAM | 595 ps | 588 ps at the top's flops at placement; flat run not made | run 12 |
+| Partition clock insertion | 350 ps (target 250) | 256.8 to 269.6 ps from the pin to the latest flop at SS (mean arrival 244.6 ps, skew 39 ps, alone) | `scripts/insertion_delay.tcl`, interim flat run on runs 11 and 12; partition `signoff` run 2 |
+| Top trunk to a partition pin | 200 ps | 198.3 to 244.3 ps at SS: missed on 6 of 8 | interim flat run |
+| Top flops against the partitions' flops | -50 to +45 ps | -19.6 to +136.7 ps against their mean of 467.9 ps: missed | interim flat run |
+| Block pin to any flop or SRAM | 595 ps | 604.6 ps at a reorder-buffer flop: missed | interim flat run |
 | Partition power on its bench workload | | 8.87 mW, each SRAM 0.51 mW (budget 1.5 mW) | partition `signoff` run 2 |
 | Static IR drop | 0.6% partition, 1.4% top | 0.39% partition; top not run | partition `signoff` run 2 |
 | DRC | no class of error beyond a stock block's | partition clean (18,048 markers in classes that stock blocks break too) | partition `signoff` run 2 |
@@ -49,6 +49,9 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Scan shift through every chain | every chain | partition 4 of 4 on its final netlist; top not run | `make scan-shift-bank`, run 11 |
 
 Partition `signoff` run 2 is the whole run recorded in `runs/signoff.csv` on the database of run 11.
+The interim flat run is `scripts/insertion_delay.tcl` at SS on the routed partition (run 11, its own
+extraction) and the top's global-route database (run 12) with parasitics estimated from global
+routing. The final run waits for the top's final netlist and extraction.
 
 ## Open items and known weaknesses
 
@@ -66,9 +69,9 @@ Partition `signoff` run 2 is the whole run recorded in `runs/signoff.csv` on the
   routed partition. The two abstracts differ: the routed one blocks M1 to M6 0.43 um further out
   at the north and south edges, where the router left the core. The early abstract must block the
   whole die before the top is routed.
-- The top's clock tree misses its plan. The partition pins arrive at 194 to 225 ps (200 ps
-  allowed) and the top's flops at 444 to 588 ps, against the partitions' flops at about 455 ps
-  (window -50 to +45 ps). The deep gated branches of the walkers' reorder buffers are the latest.
+- The top's clock tree misses its plan. In the interim flat run at SS the partition pins arrive
+  at 198 to 244 ps (200 ps allowed) and the top's flops at 448 to 605 ps, against the partitions'
+  flops at a mean of 468 ps (window -50 to +45 ps), and the latest exceeds the 595 ps limit. The deep gated branches of the walkers' reorder buffers are the latest.
   The next step is a trim of the tree builder's delay chains branch by branch, and a trunk with
   one tap per row of partitions (runs/top-band-and-clock.rst).
 - The partition's own finish report times hold at -34 ps into the SRAM write data at FF, where
