@@ -415,9 +415,13 @@ its crossbar edge, with ``clk`` in the middle of it.
 Clock
 -----
 
-``clk`` enters at the north edge and runs down a trunk in the middle of the band. A tap at each
-row of partitions drives the two partition clock pins and the top's local trees. The SRAM clock
-pins join the register tree of their partition.
+``clk`` enters at the north edge, where one buffer drives both trees of the top. The partition
+trunk runs down the middle of the band: a buffer at the middle of the partition rows, one for each
+half, and one at each row, which drives the two partition clock pins on either side of it. The
+top's own flops and clock gates hang on a second tree, built by the tree builder from the same
+buffer and balanced to the partitions' flops by chains of delay buffers. Those chains are trimmed
+once the tree is built, so that no top flop lies late of the window below. The SRAM clock pins
+join the register tree of their partition.
 
 .. list-table::
    :header-rows: 1

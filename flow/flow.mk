@@ -20,7 +20,7 @@ jadraque_tpa_SDC ?= constraints/jadraque_tpa.func.sdc
 BANK_VIEWS := build/tpa_bank/views/tpa_bank.lef $(foreach corner,$(FLOW_CORNERS),build/tpa_bank/views/tpa_bank_$(corner).lib)
 BANK_EARLY_VIEWS := $(subst /views/,/early_views/,$(BANK_VIEWS))
 tpa_bank_VIEWS :=
-jadraque_tpa_VIEWS := $(BANK_EARLY_VIEWS)
+jadraque_tpa_VIEWS := $(BANK_VIEWS)
 tpa_bank_GDS :=
 jadraque_tpa_GDS := build/tpa_bank/6_final.gds build/tpa_bank/views/tpa_bank.lef
 
@@ -122,9 +122,9 @@ endef
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block))))
 
 # partition views
-# the top is built against the views of the partition's clock-tree stage, so that it need not
-# wait for the partition's routing, and is signed off against those of the routed partition.
-# Both abstracts block M1 to M6 over the whole core and have the same pins. Each timing view is
+# the top is built and signed off against the views of the routed partition. Those of the
+# clock-tree stage (early_views) are kept for an early start of the top only: their abstract
+# blocks less of the partition's north and south edges than the routed one. Each timing view is
 # written in a session of its own, since with several corners loaded every view gets the slow
 # clock-to-output.
 define bank_views

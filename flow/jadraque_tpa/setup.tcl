@@ -10,9 +10,12 @@ set black_boxes {tpa_bank}
 set clock_period_ps 1000
 
 # partition views
-set extra_lefs [list build/tpa_bank/early_views/tpa_bank.lef]
+# the views of the routed partition. Those of its clock-tree stage blocked less of the die at
+# its north and south edges than the routed partition's wires take, so the top's router could
+# have run its wires over theirs.
+set extra_lefs [list build/tpa_bank/views/tpa_bank.lef]
 proc extra_libraries {corner} {
-  return [list build/tpa_bank/early_views/tpa_bank_$corner.lib]
+  return [list build/tpa_bank/views/tpa_bank_$corner.lib]
 }
 
 # floorplan
@@ -25,8 +28,9 @@ set min_layer M1
 set max_layer M7
 
 # routing
-# the first detailed routing pass alone takes about an hour here.
-set route_iterations 1
+# six detailed-routing passes. The first takes about half an hour here; the later ones work only
+# where violations remain.
+set route_iterations 5
 set supply_pin_layer M9
 
 # placement

@@ -23,6 +23,12 @@ define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
+# each corner gets the extracted parasitics by name: extraction annotates one corner only, and
+# the fast corner's hold report came out 40 ps below sign-off's without this.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+
 # reports on extracted parasitics
 set report_dir $build_dir/reports
 report_checks -path_delay max -corner ss -group_path_count 20 -fields {slew cap fanout} \
