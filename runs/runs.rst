@@ -155,6 +155,28 @@ off.
      - 61,262
      - 9,075
      - top-band-and-clock
+   * - 13
+     - jadraque_tpa
+     - detailed routing (in progress)
+     - +7.0 (clock tree), +0.0 (global routing)
+     - 0
+     - +2.0 (clock tree), +9.8 (global routing)
+     - none
+     -
+     - 60,953
+     -
+     - top-clock-trunk
+   * - 14
+     - tpa_bank
+     - GDS and whole sign-off (PASS)
+     - +4.3
+     - 0
+     - +5.8
+     - none
+     - 0
+     - 17,481
+     - 3,394
+     - bank-route-passes
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -162,3 +184,6 @@ and run 9 the clock stage of the commit that adds its record.
 Run 10 used commit 6e3791a. Runs 11 and 12 used the flow of the commit that adds the record
 bank-route-first, with the partition's stages before routing adopted from run 10, and the top's
 band and clock of commit 3715ab5.
+Run 13 used commit d276a38, built on run 11's partition views. Run 14 used the flow of the commit
+that adds its record, with the partition's stages before detailed routing adopted from run 11
+(their inputs differ from run 11's only in ``route_iterations``, which those stages do not read).

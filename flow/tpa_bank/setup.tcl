@@ -24,7 +24,9 @@ set min_layer M1
 set max_layer M6
 
 # routing
-set route_iterations 3
+# up to nine detailed-routing passes. At 69.5% utilization the router needs seven: 10,859,
+# 1,848, 1,376, 35, 3, 3 and 0 violations, 1 h 43 min on 8 threads. Four passes left 35.
+set route_iterations 8
 set pin_layer M4
 set supply_pin_layer M6
 

@@ -10,12 +10,12 @@ crossbar and the clock trunk.
 
 ![placed top](runs/jadraque_tpa_placed.png)
 
-The design is not signed off. The partition is routed, streamed to GDS and through a whole
-`signoff` run, whose verdict is OPEN: every check passes except routing and LVS, which find the
-shorts that four detailed-routing passes left. The top is placed, has its clock tree and is
-globally routed without overflow; its detailed routing, GDS and sign-off run, and the flat timing
-and insertion-delay scripts that need both levels, are the next work. Every open item is listed
-with its figure in `signoff/pending`.
+The partition `tpa_bank` is signed off: its whole `signoff` run 4 gives `SIGNOFF PASS` (27
+checks pass; runs/bank-route-passes.rst). The block as a whole is not signed off. The top is
+rebuilt on the routed partition's views with its own clock trunk (runs/top-clock-trunk.rst); it
+is globally routed without overflow, and its detailed routing, GDS and sign-off run, and the flat
+timing and insertion-delay scripts that need both levels, are the next work. Every open item is
+listed with its figure in `signoff/pending`.
 
 The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -26,29 +26,30 @@ Later RTL changes need a reason from a report, a review or a failing test.
 |---|---|---|---|
 | Sustained throughput, workload mix | at least 2.75 triangles per cycle | 2.88 | top bench `workload` in `signoff --only bench`, RTL of 443e57a (frozen) |
 | Request to data per bank, no contention | at most 9 cycles | 4 to 7 on every bank, mean 5.0 to 5.4 | `make req-to-data`, commit 42a78c2 |
-| Bank rq_ to rt_ latency | 2 to 5 cycles | 2 to 5 | partition `signoff` run 2 (runs/signoff.csv) |
+| Bank rq_ to rt_ latency | 2 to 5 cycles | 2 to 5 | partition `signoff` run 4 (runs/signoff.csv) |
 | Line and branch coverage, both levels | at least 90% | 100% and 100% | `signoff --only coverage` in CI |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition `signoff` run 2 |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition `signoff` run 4 |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | `signoff --only mutants`, commit 3715ab5 |
-| Partition setup and hold, extracted, 5% OCV | no negative slack | +4.3 ps setup at SS, +5.8 ps hold at FF, both modes | partition `signoff` run 2 |
+| Partition setup and hold, extracted, 5% OCV | no negative slack | +4.3 ps setup at SS, +5.8 ps hold at FF, both modes | partition `signoff` run 4 |
 | Top setup and hold | no negative slack | +0.4 ps setup at SS, +9.8 ps hold at FF at global routing (estimated parasitics) | run 12 in `runs/runs.rst` |
 | Partition utilization at floorplan | 52% | 52.1% (69.5% after routing) | `scripts/layout_metrics.tcl` on run 11 |
 | Die aspect ratio | at most 1.25 | 1.085 (271.2 x 250.0 um) | run 12 |
 | Plain top channels | at most 12 um | 4.08 um at most | `scripts/layout_metrics.tcl` on run 12 |
 | SLVT share | at most 25% of cells, and of each loop | partition 2.3%, top 0.5%, grant loop 12.3% | `scripts/layout_metrics.tcl` on runs 11 and 12 |
-| Partition cells | ceiling 44,000 | 14,717 synthesized, 17,481 placed | partition `signoff` run 2 |
+| Partition cells | ceiling 44,000 | 14,717 synthesized, 17,481 placed | partition `signoff` run 4 |
 | Top cells | ceiling 32,000 (size check at 48,000) | 57,664 (52,000 logic) synthesized: missed | `make synth-top`, flow commit b242c13 |
 | Partition clock insertion | 350 ps (target 250) | 256.8 to 269.6 ps from the pin to the latest flop at SS (mean arrival 244.6 ps, skew 39 ps, alone) | `scripts/insertion_delay.tcl`, interim flat run on runs 11 and 12; partition `signoff` run 2 |
 | Top trunk to a partition pin | 200 ps | 198.3 to 244.3 ps at SS: missed on 6 of 8 | interim flat run |
 | Top flops against the partitions' flops | -50 to +45 ps | -19.6 to +136.7 ps against their mean of 467.9 ps: missed | interim flat run |
 | Block pin to any flop or SRAM | 595 ps | 604.6 ps at a reorder-buffer flop: missed | interim flat run |
-| Partition power on its bench workload | | 8.87 mW, each SRAM 0.51 mW (budget 1.5 mW) | partition `signoff` run 2 |
-| Static IR drop | 0.6% partition, 1.4% top | 0.39% partition; top not run | partition `signoff` run 2 |
-| DRC | no class of error beyond a stock block's | partition clean (18,048 markers in classes that stock blocks break too) | partition `signoff` run 2 |
-| Routing and LVS | no marker, no short | partition: 25 markers, 7 shorts in routing and 5 in LVS: open | partition `signoff` run 2 |
+| Partition power on its bench workload | | 8.87 mW, the SRAMs 0.512 and 0.514 mW (budget 1.5 mW each) | partition `signoff` run 4 (`power/instances.tsv`) |
+| Static IR drop | 0.6% partition, 1.4% top | 0.39% partition (2.76 mV); top not run | partition `signoff` run 4 |
+| DRC | no class of error beyond a stock block's | partition clean (18,063 markers in 14 classes that stock blocks break too) | partition `signoff` run 4 |
+| Routing and LVS | no marker, no short | partition: none (7 detailed-routing passes, the last at 0 violations) | partition `signoff` run 4, flow run 14 |
 | Scan shift through every chain | every chain | partition 4 of 4 on its final netlist; top not run | `make scan-shift-bank`, run 11 |
 
-Partition `signoff` run 2 is the whole run recorded in `runs/signoff.csv` on the database of run 11.
+Partition `signoff` run 4 is the whole run recorded in `runs/signoff.csv`, on the database of flow
+run 14; run 2 was the one on run 11, which left routing shorts.
 The interim flat run is `scripts/insertion_delay.tcl` at SS on the routed partition (run 11, its own
 extraction) and the top's global-route database (run 12) with parasitics estimated from global
 routing. The final run waits for the top's final netlist and extraction.
@@ -58,25 +59,13 @@ routing. The final run waits for the top's final netlist and extraction.
 - The top synthesizes to 57,664 cells (52,000 without buffers and ties) against the size check's
   48,000. Clock gating of the enable registers brought it down from 66,201. Each walker holds
   about 2,200 flops, and the kit's flops have only an inverted output.
-- The partition routes at 69.5% utilization, and four detailed-routing passes (10,859, 1,848,
-  1,376 and 35 violations, about 100 minutes on 8 threads) leave 25 markers and 7 shorts on M2
-  and M3. They are the next work, by more passes or by an ECO on the routed database. No ECO stage
-  exists yet. A first try that removed and rerouted the wires of the 25 nets took the router
-  through the whole partition again (70% of its first pass in 20 minutes, with 503 violations) and
-  was stopped.
-- The top is globally routed but not detail-routed: its first pass alone takes about an hour. The
-  top is built on the partition's views of its clock-tree stage and signed off on those of the
-  routed partition. The two abstracts differ: the routed one blocks M1 to M6 0.43 um further out
-  at the north and south edges, where the router left the core. The early abstract must block the
-  whole die before the top is routed.
-- The top's clock tree misses its plan. In the interim flat run at SS the partition pins arrive
-  at 198 to 244 ps (200 ps allowed) and the top's flops at 448 to 605 ps, against the partitions'
-  flops at a mean of 468 ps (window -50 to +45 ps), and the latest exceeds the 595 ps limit. The deep gated branches of the walkers' reorder buffers are the latest.
-  The next step is a trim of the tree builder's delay chains branch by branch, and a trunk with
-  one tap per row of partitions (runs/top-band-and-clock.rst).
-- The partition's own finish report times hold at -34 ps into the SRAM write data at FF, where
-  the SRAM's 50 ps hold check carries the 10% derate. `signoff`, on its own extraction, gives
-  +5.8 ps. The difference is not yet explained.
+- The partition routes at 69.5% utilization and needs seven detailed-routing passes (1 h 43 min
+  on 8 threads). Run 11's four passes left 25 markers and 7 shorts; `route_iterations` is now 8,
+  and the router stops at zero violations after the seventh pass.
+- The partition's own finish report used to time hold at -34 ps into the SRAM write data at FF,
+  where `signoff` gave +5.8 ps: extraction had annotated one corner only. The finish stage now
+  reads the extracted SPEF into every corner, and its report gives +6.6 ps hold at FF on the
+  same database.
 - Flat timing, the insertion-delay script and the top's scan shift run need the top's final
   netlist and parasitics, and have not been run on final data.
 - The partition's power comes from its own bench's workload, 81 ns long.
