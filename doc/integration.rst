@@ -108,10 +108,9 @@ which the chip must read for its own views.
 Sign-off status
 ---------------
 
-The block is not signed off. The partition is routed and streamed to GDS, and its views (LEF,
-Liberty per corner, netlist and SPEF) are written from the routed database. Its whole sign-off run
-is open on the shorts that detailed routing left. The top is globally routed, built on the
-partition's views of its clock-tree stage, and has no GDS or views of its own yet. Its clock tree
-misses the planned trunk and balance figures. The top synthesizes to 57,664 cells against the
-ceiling of 32,000 in the specification's limits. Every open item stands with its figure in the
-sign-off folder's list of open items.
+The block is not signed off. The partition is routed and streamed to GDS, its views (LEF,
+Liberty per corner, netlist and SPEF) are written from the routed database, and its whole
+sign-off run passes. The top is built on those views with its own partition clock trunk, and has
+no GDS or views of its own yet. The top synthesizes to 57,664 cells against the ceiling of
+32,000 in the specification's limits. Every open item stands with its figure in the sign-off
+folder's list of open items.

@@ -157,12 +157,12 @@ off.
      - top-band-and-clock
    * - 13
      - jadraque_tpa
-     - detailed routing (in progress)
+     - detailed routing
      - +7.0 (clock tree), +0.0 (global routing)
      - 0
      - +2.0 (clock tree), +9.8 (global routing)
      - none
-     -
+     - 29
      - 60,953
      -
      - top-clock-trunk

@@ -66,3 +66,30 @@ Results
 The partitions' flops lie 212 to 257 ps past their pin in the flat run on the routed partition
 (runs/signoff.csv and the interim flat run), so the top's flops should sit near 425 ps. The flat
 insertion-delay run on the routed top decides it.
+
+Detailed routing
+----------------
+
+Run 13 then routed in six passes on 8 threads, 3 h 49 min in all, with a peak of 25 GB:
+
+.. list-table:: Violations after each detailed-routing pass (``flow/jadraque_tpa/setup.tcl``: ``route_iterations 5``)
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations
+     - 28,896
+     - 4,978
+     - 3,850
+     - 270
+     - 48
+     - 29
+
+All 29 that are left are M3 spacing between a signal net and VSS, in six columns about 10.8 um
+apart across the band (x = 111.0, 121.9, 132.5, 143.4, 154.1 and 164.9 um): the signal wires pass
+next to the grid's VSS shapes on M3. The report is ``build/jadraque_tpa/reports/5_route_drc.rpt``.
