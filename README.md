@@ -8,13 +8,14 @@ which leave on four 208-bit valid/ready streams to primitive setup. It is built 
 once and placed eight times, and the top `jadraque_tpa` with the distributor, the walkers, the
 crossbar and the clock trunk.
 
-![placed top](runs/jadraque_tpa_placed.png)
+![routed top](runs/jadraque_tpa_routed.png)
 
 The partition `tpa_bank` is signed off: its whole `signoff` run 4 gives `SIGNOFF PASS` (27
 checks pass; runs/bank-route-passes.rst). The block as a whole is not signed off. The top is
-rebuilt on the routed partition's views with its own clock trunk (runs/top-clock-trunk.rst); it
-is globally routed without overflow, and its detailed routing, GDS and sign-off run, and the flat
-timing and insertion-delay scripts that need both levels, are the next work. Every open item is
+rebuilt on the routed partition's views with its own clock trunk (runs/top-clock-trunk.rst),
+detail-routed with 29 router markers left, and streamed to GDS. Its first whole `signoff` run
+misses setup by 58 ps, slew on 403 pins, the gate-level simulation and the RTL comparison, among
+others. The clock tree now meets every insertion-delay limit in the flat run. Every open item is
 listed with its figure in `signoff/pending`.
 
 The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
@@ -31,28 +32,31 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition `signoff` run 4 |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | `signoff --only mutants`, commit 3715ab5 |
 | Partition setup and hold, extracted, 5% OCV | no negative slack | +4.3 ps setup at SS, +5.8 ps hold at FF, both modes | partition `signoff` run 4 |
-| Top setup and hold | no negative slack | +0.4 ps setup at SS, +9.8 ps hold at FF at global routing (estimated parasitics) | run 12 in `runs/runs.rst` |
-| Partition utilization at floorplan | 52% | 52.1% (69.5% after routing) | `scripts/layout_metrics.tcl` on run 11 |
-| Die aspect ratio | at most 1.25 | 1.085 (271.2 x 250.0 um) | run 12 |
-| Plain top channels | at most 12 um | 4.08 um at most | `scripts/layout_metrics.tcl` on run 12 |
-| SLVT share | at most 25% of cells, and of each loop | partition 2.3%, top 0.5%, grant loop 12.3% | `scripts/layout_metrics.tcl` on runs 11 and 12 |
+| Top setup and hold | no negative slack | setup -58.3 ps at SS in func (87 endpoints), hold met at every corner; flat on both levels -69.8 ps | top `signoff` run 1 on flow run 13; `make flat-timing` |
+| Partition utilization at floorplan | 52% | 52.1% (69.5% after routing) | `make layout-metrics` on run 14 |
+| Die aspect ratio | at most 1.25 | 1.085 (271.2 x 250.0 um) | run 13 |
+| Plain top channels | at most 12 um | 4.08 um at most | `make layout-metrics` on runs 13 and 14 |
+| SLVT share | at most 25% of cells, and of each loop | partition 2.3%, top 0.4%, grant loop 12.3% | `make layout-metrics` on runs 13 and 14 |
 | Partition cells | ceiling 44,000 | 14,717 synthesized, 17,481 placed | partition `signoff` run 4 |
 | Top cells | ceiling 32,000 (size check at 48,000) | 57,664 (52,000 logic) synthesized: missed | `make synth-top`, flow commit b242c13 |
-| Partition clock insertion | 350 ps (target 250) | 256.8 to 269.6 ps from the pin to the latest flop at SS (mean arrival 244.6 ps, skew 39 ps, alone) | `scripts/insertion_delay.tcl`, interim flat run on runs 11 and 12; partition `signoff` run 2 |
-| Top trunk to a partition pin | 200 ps | 198.3 to 244.3 ps at SS: missed on 6 of 8 | interim flat run |
-| Top flops against the partitions' flops | -50 to +45 ps | -19.6 to +136.7 ps against their mean of 467.9 ps: missed | interim flat run |
-| Block pin to any flop or SRAM | 595 ps | 604.6 ps at a reorder-buffer flop: missed | interim flat run |
+| Partition clock insertion | 350 ps (target 250) | 259.9 to 261.6 ps from the pin to the latest flop at SS, above the target | `make insertion-delay` on runs 13 and 14 |
+| Top trunk to a partition pin | 200 ps | 156.8 to 168.6 ps at SS | `make insertion-delay` on runs 13 and 14 |
+| Top flops against the partitions' flops | -50 to +45 ps | -46.4 to +34.6 ps against their mean of 413.2 ps at SS (-36.8 to +22.9 ps at FF) | `make insertion-delay` on runs 13 and 14 |
+| Block pin to any flop or SRAM | 595 ps | 447.8 ps at SS | `make insertion-delay` on runs 13 and 14 |
 | Partition power on its bench workload | | 8.87 mW, the SRAMs 0.512 and 0.514 mW (budget 1.5 mW each) | partition `signoff` run 4 (`power/instances.tsv`) |
-| Static IR drop | 0.6% partition, 1.4% top | 0.39% partition (2.76 mV); top not run | partition `signoff` run 4 |
+| Static IR drop | 0.6% partition, 1.4% top | 0.39% partition (2.76 mV); top within its limit | partition `signoff` run 4; top `signoff` run 1 |
 | DRC | no class of error beyond a stock block's | partition clean (18,063 markers in 14 classes that stock blocks break too) | partition `signoff` run 4 |
-| Routing and LVS | no marker, no short | partition: none (7 detailed-routing passes, the last at 0 violations) | partition `signoff` run 4, flow run 14 |
-| Scan shift through every chain | every chain | partition 4 of 4 on its final netlist; top not run | `make scan-shift-bank`, run 11 |
+| Routing and LVS | no marker, no short | partition: none (7 detailed-routing passes, the last at 0 violations); top: 29 router markers, M3 spacing to VSS | partition `signoff` run 4, flow run 14; flow run 13 |
+| Scan shift through every chain | every chain | partition 4 of 4; top 16 of 16 (53,297 flops, through the partitions) on the final netlists | `make scan-shift-bank`, run 11; `make scan-shift-top`, runs 13 and 14 |
 
 Partition `signoff` run 4 is the whole run recorded in `runs/signoff.csv`, on the database of flow
 run 14; run 2 was the one on run 11, which left routing shorts.
-The interim flat run is `scripts/insertion_delay.tcl` at SS on the routed partition (run 11, its own
-extraction) and the top's global-route database (run 12) with parasitics estimated from global
-routing. The final run waits for the top's final netlist and extraction.
+Top `signoff` run 1 is the first whole run on the top's final database (flow run 13, with the
+partition of run 14). The flat scripts (`make insertion-delay`, `make flat-timing`) read both
+levels' final databases and their own extraction. The top's finish and GDS stages ran with
+`make -o build/jadraque_tpa/5_route.odb`, on run 13's routed database: run 13 was built on the
+partition's views from before its last routing passes (the LEF is the same, and the Liberty
+values differ by 0.63 ps at most), so a plain `make` now rebuilds the top from its floorplan.
 
 ## Open items and known weaknesses
 
