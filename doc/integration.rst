@@ -110,7 +110,9 @@ Sign-off status
 
 The block is not signed off. The partition is routed and streamed to GDS, its views (LEF,
 Liberty per corner, netlist and SPEF) are written from the routed database, and its whole
-sign-off run passes. The top is built on those views with its own partition clock trunk, and has
-no GDS or views of its own yet. The top synthesizes to 57,664 cells against the ceiling of
-32,000 in the specification's limits. Every open item stands with its figure in the sign-off
-folder's list of open items.
+sign-off run passes. The top is built on those views with its own partition clock trunk, routed
+and streamed to GDS; its whole sign-off run misses setup by 58 ps after routing, slew, the
+gate-level simulation, the RTL comparison, the V6 spacing of its grid in the band and its cell
+ceiling, and 29 routing markers are left. The top synthesizes to 57,656 cells against the
+ceiling of 32,000 in the specification's limits. Every open item stands with its figure in the
+sign-off folder's list of open items.

@@ -440,8 +440,9 @@ join the register tree of their partition.
    * - Top flops against the partitions' flops
      - -50 ps to +45 ps
 
-The partitions' flops arrive at about 450 ps. The top's own flops are balanced to them within the
-window above, because most top paths start or end in a partition.
+The partitions' flops arrive at about 415 ps at SS (a mean of 413.2 ps in the flat run of the
+routed levels). The top's own flops are balanced to them within the window above, because most
+top paths start or end in a partition.
 
 Power
 -----
@@ -596,7 +597,7 @@ wider and lower, keeping the die within 1.25.
    * - Cells at the top
      - 19,000 to 25,000 (first estimate 16,000)
      - 66,201
-     - 57,664 (52,000 without buffers and ties)
+     - 57,656 (52,000 without buffers and ties)
    * - Partition core
      - 100 x 72 um, SRAMs stacked
      - 100.4 x 70.5 um, SRAMs stacked

@@ -157,15 +157,15 @@ off.
      - top-band-and-clock
    * - 13
      - jadraque_tpa
-     - detailed routing
-     - +7.0 (clock tree), +0.0 (global routing)
-     - 0
-     - +2.0 (clock tree), +9.8 (global routing)
+     - GDS and whole sign-off (open)
+     - -58.3
+     - -0.68
+     - +2.5
      - none
      - 29
      - 60,953
-     -
-     - top-clock-trunk
+     - 9,040
+     - top-clock-trunk, top-signoff-first
    * - 14
      - tpa_bank
      - GDS and whole sign-off (PASS)

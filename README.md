@@ -15,7 +15,7 @@ checks pass; runs/bank-route-passes.rst). The block as a whole is not signed off
 rebuilt on the routed partition's views with its own clock trunk (runs/top-clock-trunk.rst),
 detail-routed with 29 router markers left, and streamed to GDS. Its first whole `signoff` run
 misses setup by 58 ps, slew on 403 pins, the gate-level simulation and the RTL comparison, among
-others. The clock tree now meets every insertion-delay limit in the flat run. Every open item is
+others (runs/top-signoff-first.rst). The clock tree now meets every insertion-delay limit in the flat run. Every open item is
 listed with its figure in `signoff/pending`.
 
 The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
@@ -32,20 +32,22 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition `signoff` run 4 |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | `signoff --only mutants`, commit 3715ab5 |
 | Partition setup and hold, extracted, 5% OCV | no negative slack | +4.3 ps setup at SS, +5.8 ps hold at FF, both modes | partition `signoff` run 4 |
-| Top setup and hold | no negative slack | setup -58.3 ps at SS in func (87 endpoints), hold met at every corner; flat on both levels -69.8 ps | top `signoff` run 1 on flow run 13; `make flat-timing` |
+| Top setup and hold | no negative slack | setup -58.3 ps at SS in func (87 endpoints), hold +2.5 ps; flat on both levels -69.8 ps setup at SS, +2.5 ps hold at FF: missed | top `signoff` run 1 on flow run 13; `make flat-timing` |
+| SRAM read address and enable, flat | 20 ps of margin | 17.6 ps: missed | `make flat-timing`, func at SS |
 | Partition utilization at floorplan | 52% | 52.1% (69.5% after routing) | `make layout-metrics` on run 14 |
 | Die aspect ratio | at most 1.25 | 1.085 (271.2 x 250.0 um) | run 13 |
 | Plain top channels | at most 12 um | 4.08 um at most | `make layout-metrics` on runs 13 and 14 |
 | SLVT share | at most 25% of cells, and of each loop | partition 2.3%, top 0.4%, grant loop 12.3% | `make layout-metrics` on runs 13 and 14 |
 | Partition cells | ceiling 44,000 | 14,717 synthesized, 17,481 placed | partition `signoff` run 4 |
-| Top cells | ceiling 32,000 (size check at 48,000) | 57,664 (52,000 logic) synthesized: missed | `make synth-top`, flow commit b242c13 |
+| Top cells | ceiling 32,000 (size check at 48,000) | 57,656 synthesized (52,000 without buffers and ties): missed | top `signoff` run 1 |
 | Partition clock insertion | 350 ps (target 250) | 259.9 to 261.6 ps from the pin to the latest flop at SS, above the target | `make insertion-delay` on runs 13 and 14 |
 | Top trunk to a partition pin | 200 ps | 156.8 to 168.6 ps at SS | `make insertion-delay` on runs 13 and 14 |
 | Top flops against the partitions' flops | -50 to +45 ps | -46.4 to +34.6 ps against their mean of 413.2 ps at SS (-36.8 to +22.9 ps at FF) | `make insertion-delay` on runs 13 and 14 |
 | Block pin to any flop or SRAM | 595 ps | 447.8 ps at SS | `make insertion-delay` on runs 13 and 14 |
 | Partition power on its bench workload | | 8.87 mW, the SRAMs 0.512 and 0.514 mW (budget 1.5 mW each) | partition `signoff` run 4 (`power/instances.tsv`) |
-| Static IR drop | 0.6% partition, 1.4% top | 0.39% partition (2.76 mV); top within its limit | partition `signoff` run 4; top `signoff` run 1 |
-| DRC | no class of error beyond a stock block's | partition clean (18,063 markers in 14 classes that stock blocks break too) | partition `signoff` run 4 |
+| Static IR drop | 0.6% partition, 1.4% top | 0.39% partition (2.76 mV); 1.05% top (7.35 mV) | partition `signoff` run 4; top `signoff` run 1 |
+| Block power on the top bench workload | | 93.0 mW (each partition at 8.87 mW from its own run) | top `signoff` run 1 |
+| DRC | no class of error beyond a stock block's | partition clean (18,063 markers in 14 classes that stock blocks break too); top: 29,372 V6 spacing markers in the band's grid: missed | partition `signoff` run 4; top `signoff` run 1 |
 | Routing and LVS | no marker, no short | partition: none (7 detailed-routing passes, the last at 0 violations); top: 29 router markers, M3 spacing to VSS | partition `signoff` run 4, flow run 14; flow run 13 |
 | Scan shift through every chain | every chain | partition 4 of 4; top 16 of 16 (53,297 flops, through the partitions) on the final netlists | `make scan-shift-bank`, run 11; `make scan-shift-top`, runs 13 and 14 |
 
@@ -60,7 +62,7 @@ values differ by 0.63 ps at most), so a plain `make` now rebuilds the top from i
 
 ## Open items and known weaknesses
 
-- The top synthesizes to 57,664 cells (52,000 without buffers and ties) against the size check's
+- The top synthesizes to 57,656 cells (52,000 without buffers and ties) against the size check's
   48,000. Clock gating of the enable registers brought it down from 66,201. Each walker holds
   about 2,200 flops, and the kit's flops have only an inverted output.
 - The partition routes at 69.5% utilization and needs seven detailed-routing passes (1 h 43 min
@@ -70,8 +72,32 @@ values differ by 0.63 ps at most), so a plain `make` now rebuilds the top from i
   where `signoff` gave +5.8 ps: extraction had annotated one corner only. The finish stage now
   reads the extracted SPEF into every corner, and its report gives +6.6 ps hold at FF on the
   same database.
-- Flat timing, the insertion-delay script and the top's scan shift run need the top's final
-  netlist and parasitics, and have not been run on final data.
+- The top misses setup after routing: -58.3 ps at SS in `signoff` run 1, -69.8 ps flat, on the
+  `rt_` paths from the partitions across the crossbar into the walkers' clock-gate enables. Global
+  routing estimated +0.0 ps. The routed wires across the band carry slews up to 438 ps (403 pins
+  over the 320 ps limit at SS), since the flow repairs only on global-route parasitics. A repair
+  stage on the extracted, routed database is the next step.
+- The SRAM read address and enable reach the SRAM with 17.6 ps of margin in the flat run, against
+  the 20 ps that the specification asks.
+- The top's gate-level simulation stops in every test at the first clock edge (1000 ps), on a
+  protocol assertion of the partition's RTL, which `signoff` simulates as the partition's model.
+  The assertions are qualified by the partition's registered reset `rst_n_q`, which has no reset
+  of its own. The likely cause, not yet confirmed, is that it reads 1 before that edge when the
+  flops start at ones or at random values. The fix would change only the assertions' qualifier,
+  but any RTL change rebuilds both levels.
+- `signoff`'s RTL comparison of the top finds 4,708 of 10,479 registers whose next state differs,
+  with 641 RTL and 716 netlist registers left unmatched. The cause is not yet found. The
+  partitions' 16 `scan_in` pins also differ between the synthesized and final netlists, since
+  scan stitching drives them after synthesis.
+- The top's DRC finds 29,372 V6 spacing markers in the band, where the core grid's stacked vias
+  from M2 to M7 have no cut pitch. The fix is in the floorplan stage and rebuilds the top.
+- The top's detailed routing leaves 29 M3 spacing markers between signal wires and the grid's
+  VSS shapes.
+- The top was built on the partition's views from before its last routing passes (the Liberty
+  values moved by 0.63 ps at most), and its finish and GDS stages ran on that routed database
+  with `make -o`. A plain `make` rebuilds the top from its floorplan.
+- `make signoff` has not been run from a clean checkout. Both levels from scratch take about six
+  hours here (about 2.5 hours for the partition, 3.5 to 4 hours for the top).
 - The partition's power comes from its own bench's workload, 81 ns long.
 - Two top mutants (a queue's eighth slot) survive without a proof that they are unreachable,
   and the top passes the mutant bar with no margin. The other survivors are explained in the
