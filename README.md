@@ -15,8 +15,8 @@ checks pass; runs/bank-route-passes.rst). The block as a whole is not signed off
 rebuilt on the routed partition's views with its own clock trunk (runs/top-clock-trunk.rst),
 detail-routed with 29 router markers left, and streamed to GDS. Its first whole `signoff` run
 misses setup by 58 ps, slew on 403 pins, the gate-level simulation and the RTL comparison, among
-others (runs/top-signoff-first.rst). The clock tree now meets every insertion-delay limit in the flat run. Every open item is
-listed with its figure in `signoff/pending`.
+others (runs/top-signoff-first.rst). The clock tree now meets every insertion-delay limit in the
+flat run. Every open item is listed with its figure in `signoff/pending`.
 
 The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -30,7 +30,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Bank rq_ to rt_ latency | 2 to 5 cycles | 2 to 5 | partition `signoff` run 4 (runs/signoff.csv) |
 | Line and branch coverage, both levels | at least 90% | 100% and 100% | `signoff --only coverage` in CI |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition `signoff` run 4 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | `signoff --only mutants`, commit 3715ab5 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | top `signoff` run 1 |
 | Partition setup and hold, extracted, 5% OCV | no negative slack | +4.3 ps setup at SS, +5.8 ps hold at FF, both modes | partition `signoff` run 4 |
 | Top setup and hold | no negative slack | setup -58.3 ps at SS in func (87 endpoints), hold +2.5 ps; flat on both levels -69.8 ps setup at SS, +2.5 ps hold at FF: missed | top `signoff` run 1 on flow run 13; `make flat-timing` |
 | SRAM read address and enable, flat | 20 ps of margin | 17.6 ps: missed | `make flat-timing`, func at SS |
@@ -48,8 +48,8 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Static IR drop | 0.6% partition, 1.4% top | 0.39% partition (2.76 mV); 1.05% top (7.35 mV) | partition `signoff` run 4; top `signoff` run 1 |
 | Block power on the top bench workload | | 93.0 mW (each partition at 8.87 mW from its own run) | top `signoff` run 1 |
 | DRC | no class of error beyond a stock block's | partition clean (18,063 markers in 14 classes that stock blocks break too); top: 29,372 V6 spacing markers in the band's grid: missed | partition `signoff` run 4; top `signoff` run 1 |
-| Routing and LVS | no marker, no short | partition: none (7 detailed-routing passes, the last at 0 violations); top: 29 router markers, M3 spacing to VSS | partition `signoff` run 4, flow run 14; flow run 13 |
-| Scan shift through every chain | every chain | partition 4 of 4; top 16 of 16 (53,297 flops, through the partitions) on the final netlists | `make scan-shift-bank`, run 11; `make scan-shift-top`, runs 13 and 14 |
+| Routing and LVS | no marker, no short | partition: none (7 detailed-routing passes, the last at 0 violations); top: LVS clean, 29 router markers (M3 spacing to VSS): missed | partition `signoff` run 4, flow run 14; top `signoff` run 1 |
+| Scan shift through every chain | every chain | partition 4 of 4; top 16 of 16 (53,297 flops, through the partitions' chains) | `make scan-shift-bank` on run 11; `make scan-shift-top` on the final netlists of runs 13 and 14 |
 
 Partition `signoff` run 4 is the whole run recorded in `runs/signoff.csv`, on the database of flow
 run 14; run 2 was the one on run 11, which left routing shorts.
