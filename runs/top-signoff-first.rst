@@ -6,7 +6,14 @@ database and GDS, with the partition of run 14 (views and GDS), in 47 minutes. I
 FAIL, since ``signoff/pending`` still held rows for many checks that now pass: antenna,
 placement, grid, structure, crossings, macros, parasitics, corners, power, IR drop, exceptions,
 clocks, constraints, SDC, LVS, levels, goals and record. Those rows are removed. The checks left
-open are listed with their figures in ``signoff/pending``.
+open are listed with their figures in ``signoff/pending``. Run 2, with those rows removed, gave
+the same figures and:
+
+.. code-block:: text
+
+   SIGNOFF OPEN jadraque_tpa (not signed off): 21 passed; open: gatesim, size, equiv, rtl, routing, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Run 1's open checks:
 
 .. code-block:: text
 

@@ -13,9 +13,9 @@ crossbar and the clock trunk.
 The partition `tpa_bank` is signed off: its whole `signoff` run 4 gives `SIGNOFF PASS` (27
 checks pass; runs/bank-route-passes.rst). The block as a whole is not signed off. The top is
 rebuilt on the routed partition's views with its own clock trunk (runs/top-clock-trunk.rst),
-detail-routed with 29 router markers left, and streamed to GDS. Its first whole `signoff` run
-misses setup by 58 ps, slew on 403 pins, the gate-level simulation and the RTL comparison, among
-others (runs/top-signoff-first.rst). The clock tree now meets every insertion-delay limit in the
+detail-routed with 29 router markers left, and streamed to GDS. Its whole `signoff` run 2 gives
+`SIGNOFF OPEN`: 21 checks pass, and setup (-58 ps), slew, the gate-level simulation, the RTL and
+netlist comparisons, routing, DRC and size stay open (runs/top-signoff-first.rst). The clock tree now meets every insertion-delay limit in the
 flat run. Every open item is listed with its figure in `signoff/pending`.
 
 The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
@@ -53,8 +53,9 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 Partition `signoff` run 4 is the whole run recorded in `runs/signoff.csv`, on the database of flow
 run 14; run 2 was the one on run 11, which left routing shorts.
-Top `signoff` run 1 is the first whole run on the top's final database (flow run 13, with the
-partition of run 14). The flat scripts (`make insertion-delay`, `make flat-timing`) read both
+Top `signoff` runs 1 and 2 are whole runs on the top's final database (flow run 13, with the
+partition of run 14); run 1 failed only on pending rows for checks that pass, and run 2, with
+those rows removed, is the one recorded in `runs/signoff.csv`, with the same figures. The flat scripts (`make insertion-delay`, `make flat-timing`) read both
 levels' final databases and their own extraction. The top's finish and GDS stages ran with
 `make -o build/jadraque_tpa/5_route.odb`, on run 13's routed database: run 13 was built on the
 partition's views from before its last routing passes (the LEF is the same, and the Liberty
