@@ -781,6 +781,16 @@ and 17 of 20 at the top. Every survivor was worked through against the specifica
        eight credits a bank), so the credit check never decides a request.
    * - top
      - a queue's slot 7 marked free, and a return taken from the neighbouring slot (two mutants)
-     - Not shown to be unreachable. Both need eight unreturned reads of one walker in one bank,
-       and the densest traffic found (``crowd``) reaches four. These stay open as weaknesses of
-       the testbench.
+     - No stream within the contract reaches slot 7. A request takes the lowest free slot and
+       holds it until its return leaves the bank, so slot 7 needs eight unreturned reads of one
+       walker in one bank. The reorder buffer reserves its eight rows in issue order and frees
+       them in that order, so these would be the walker's last eight reads. The read order never
+       puts eight reads in a row into one bank. Every job reads at least two banks, because a
+       stitch starts in banks r - 1 and r, and an interior whose first two reads share a bank
+       goes on to read all eight. A run of reads in one bank therefore covers at most the end of
+       one job and the start of the next. Each read of the outer row is one bank on from the last
+       and each read of the inner row one bank up or down, and only a line's second read of the
+       pair that holds point L repeats a bank. A run thus takes at most one read from each row of
+       a job, or two from the inner row of a line, which is three at the end of a job and two at
+       the start of the next. The densest runs (``crowd`` and ``degenerate``) fill four slots of
+       one queue. Both mutants, made by hand in a copy of the RTL, pass all twelve runs.

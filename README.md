@@ -136,9 +136,14 @@ values differ by 0.63 ps at most), so a plain `make` now rebuilds the top from i
   script that it had just written. The next dry run (commit 067a236, 13 passed, 0 failed, 21 min)
   passed. The fault lies in the tool, and CI fails whenever it recurs.
 - The partition's power comes from its own bench's workload, 81 ns long.
-- Two top mutants (a queue's eighth slot) survive without a proof that they are unreachable,
-  and the top passes the mutant bar with no margin. The other survivors are explained in the
-  specification's verification section.
+- Two top mutants (a queue's eighth slot) survive, and the top passes the mutant bar with no
+  margin. No stream within the contract reaches them. They need eight unreturned reads of one
+  walker in one bank, which would be the walker's last eight reads, and the read order puts at
+  most five reads in a row into one bank. The specification's section on mutants that survive
+  gives the argument. The densest runs, `crowd` and `degenerate`, fill four slots of one queue,
+  and both mutants, made by hand, pass all twelve runs. The bench already has the twelve runs
+  that `signoff` allows, so a further test has to go into an existing run. The other survivors
+  are explained in the same section.
 - In the four-state simulation the bank's assertions report X row addresses from queue entries
   that were never written (X-pessimism of the grant's look-ahead select). No control output is
   unknown, and the block passes traffic.
