@@ -127,9 +127,11 @@ endef
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block))))
 
 # top ECO
-build/jadraque_tpa/stamps/eco: build/jadraque_tpa/5_route.odb $(jadraque_tpa_INPUTS) flow/stages/eco.tcl FORCE
+build/jadraque_tpa/stamps/eco: build/jadraque_tpa/5_route.odb $(jadraque_tpa_INPUTS) flow/stages/eco_extract.tcl \
+  flow/stages/eco.tcl FORCE
 	$(stamp)
 build/jadraque_tpa/5_2_eco.odb: build/jadraque_tpa/stamps/eco
+	$(jadraque_tpa_RUN) $(OPENROAD) -log build/jadraque_tpa/logs/5_2_eco_extract.log flow/stages/eco_extract.tcl
 	$(jadraque_tpa_RUN) $(OPENROAD) -log build/jadraque_tpa/logs/5_2_eco.log flow/stages/eco.tcl
 
 .PHONY: eco-jadraque_tpa

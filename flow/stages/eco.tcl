@@ -10,10 +10,8 @@ set_dont_use $dont_use_cells
 set report_dir $build_dir/reports
 
 # parasitics of the routed wires
-# extraction annotates one corner only, so every corner reads the written file by name.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_eco_routed.spef
+# they come from a session of their own (eco_extract.tcl), since extraction drops the router's
+# patches from the database that it reads, and this database is saved.
 
 # every exchange leaves the wires as they are, but replace_cell does not keep the parasitics of the
 # nets at the exchanged cell: on a trial at global route, hold then read -6.2 ps, and +9.2 ps with
@@ -43,12 +41,15 @@ proc outlines {} {
 }
 set outlines_routed [outlines]
 
-# the faster twin of a cell, or nothing for SLVT cells, cells without twins, and flops, latches
-# and clock gates: their clock pins load the clock tree's leaves, and an exchanged flop moved the
-# clock at its neighbours by enough to take hold from +9.2 to -6.2 ps on paths without an
-# exchanged cell (a trial on the top at global route).
-proc faster_twin {master_name} {
-  foreach pattern {DFF* SDF* DHL* DLL* ICG* ASYNC*} {
+# the faster twin of a cell, or nothing for SLVT cells, cells without twins, and clock gates.
+# Flops and latches get one only for a slew over the limit at their own output (sequential = 1),
+# since their clock pins load the tree's leaves; the setup rounds leave them as they are.
+proc faster_twin {master_name {sequential 0}} {
+  set patterns {ICG* ASYNC*}
+  if {!$sequential} {
+    lappend patterns DFF* SDF* DHL* DLL*
+  }
+  foreach pattern $patterns {
     if {[string match $pattern $master_name]} {
       return ""
     }
@@ -106,24 +107,28 @@ proc restore_hold {} {
   set restored 0
   annotate_parasitics
   while {[worst_slack -min] < $hold_floor} {
-    set found 0
+    set names {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                     -slack_max $hold_floor] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin is_port]} {
-          continue
+        if {![get_property $pin is_port]} {
+          lappend names [get_full_name [get_cells -of_objects $pin]]
         }
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if {[dict exists $exchanged $name]} {
-          lassign [dict get $exchanged $name] cell master
-          if {[string match "*_SL" [get_property $cell ref_name]]} {
-            incr slvt_count -1
-          }
-          replace_cell $cell [lindex [get_lib_cells */$master] 0]
-          dict unset exchanged $name
-          incr found
+      }
+    }
+
+    # path objects do not survive an exchange, so the cells are collected first
+    set found 0
+    foreach name [lsort -unique $names] {
+      if {[dict exists $exchanged $name]} {
+        lassign [dict get $exchanged $name] cell master
+        if {[string match "*_SL" [get_property $cell ref_name]]} {
+          incr slvt_count -1
         }
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        dict unset exchanged $name
+        incr found
       }
     }
     if {$found == 0} {
@@ -174,7 +179,7 @@ proc repair_slew_by_vt {} {
         puts "eco: SLVT share at the ceiling of $eco_slvt_share%, slew repair stops"
         return $swapped
       }
-      set twin [faster_twin [get_property $cell ref_name]]
+      set twin [faster_twin [get_property $cell ref_name] 1]
       if {$twin ne ""} {
         exchange $cell $twin
         incr swapped
