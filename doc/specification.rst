@@ -471,7 +471,10 @@ cluster's neighbours balance to the same trunk. Scan ports have 40% of the perio
 SLVT cells may make up at most 25% of the cells. The top repairs timing at global route with 40 ps
 of setup margin and 20% below the slew and capacitance limits, since its routed wires across the
 band cost about 60 ps against the estimate. After routing it repairs slew and setup only by
-exchanging cells for their faster-Vt twins, which keep outline and pins, within 20% SLVT.
+exchanging cells for their faster-Vt twins, which keep outline and pins, within 20% SLVT. Flops
+take a twin only where their own output breaks the slew limit. The parasitics for this repair are
+extracted in a separate session, because extraction removes the router's patch shapes from the
+database that it runs on.
 
 The bank's grant with its SRAM read issue and the walker's step decision are loops that cannot be
 pipelined, and each must close in one cycle within the SLVT share.

@@ -201,15 +201,26 @@ off.
      - clean-rebuild
    * - 16
      - jadraque_tpa
-     - global route; detailed route stopped unfinished
-     - +27.7
+     - GDS and whole sign-off (FAIL), from a clean checkout
+     - +15.3
      - 0
-     - +7.2
+     - -9.3 (-19.3 at SS)
      - none
-     -
+     - 0
      - 60,889
      - 9,038
      - clean-rebuild
+   * - 17
+     - jadraque_tpa
+     - ECO, finish, GDS and whole sign-off on run 16's routed database
+     - +15.3
+     - 0
+     - -9.3 (-19.3 at SS)
+     - none
+     - 0
+     - 60,889
+     - 9,038
+     - top-eco-patches
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -225,4 +236,7 @@ capacitance, three-cut stacks under the M7 straps) on the partition's clock-tree
 threads; it stopped at global route and served to judge the margins and to try the ECO stage.
 Run 16 is ``make -j2 signoff`` in a fresh clone of commit 0a8562a, with later commits pulled in
 before the stages that read them (runs/clean-rebuild.rst); its partition is what a clean
-checkout of c8c4068 builds.
+checkout of c8c4068 builds, and its top was routed and signed off after a restart on 3b9dfae,
+which changes only documents.
+Run 17 used the flow of commit ae60b3f, whose ECO script rewords one comment of the script that
+ran, on run 16's routed top and partition, in a build of its own.
