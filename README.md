@@ -10,23 +10,18 @@ crossbar and the clock trunk.
 
 ![routed top](runs/jadraque_tpa_routed.png)
 
-The partition `tpa_bank` is signed off: its whole `signoff` run 4 gives `SIGNOFF PASS` (27
-checks pass; runs/bank-route-passes.rst), and run 5, on the partition rebuilt by `make signoff`
-from a clean checkout (flow run 16), gives `SIGNOFF PASS` with the same figures
-(runs/clean-rebuild.rst). The block as a whole is not signed off. The top is
-rebuilt on the routed partition's views with its own clock trunk (runs/top-clock-trunk.rst),
-detail-routed with 29 router markers left, and streamed to GDS. Its whole `signoff` run 2 gives
-`SIGNOFF OPEN`: 21 checks pass, and setup (-58 ps), slew, the gate-level simulation, the RTL and
-netlist comparisons, routing, DRC and size stay open (runs/top-signoff-first.rst). The clock tree now meets every insertion-delay limit in the
-flat run. Every open item is listed with its figure in `signoff/pending`.
-
-The top's flow has changed since run 13, for the misses of its sign-off run 2: the repair at
-global route keeps margins (40 ps setup, 20% under the slew and capacitance limits), an ECO stage
-repairs slew and setup on the extracted wires by Vt exchange alone, and the grid's stacks have a
-cut pitch and three cuts a level (runs/top-eco-and-grid.rst). A rebuild from a clean checkout
-(flow run 16, runs/clean-rebuild.rst) took the top with these to global route at +27.7 ps setup
-and +7.2 ps hold, where run 13 had +0.0 ps; its detailed routing had not ended when the run was
-stopped, so no routed top has the changes yet, and the top's figures below are still run 13's.
+The partition `tpa_bank` is signed off: its whole `signoff` runs 4 to 7 give `SIGNOFF PASS`
+(runs/bank-route-passes.rst), runs 5 to 7 on the partition that `make signoff` rebuilt from a
+clean checkout (flow run 16, runs/clean-rebuild.rst). The block as a whole is not signed off.
+Flow run 16 also rebuilt the top to GDS and ran its sign-off (top run 3, `SIGNOFF FAIL`). Flow run
+17 repeated the top's ECO stage on the same routed database, with the extraction in a session of
+its own so that the router's patches survive (runs/top-eco-patches.rst). The top's whole
+`signoff` run 5 on it, after the partition's run 7 in the same build, gives `SIGNOFF OPEN` with
+26 checks passed. Setup passes at every corner (+15.3 ps at SS), and so do routing, LVS, DRC, the
+gate-level simulation, the RTL and netlist comparisons, mutants and static IR drop. Hold on two
+scan-input endpoints (-19.3 ps at SS), slew on one flop-driven net (3 pins, worst 338 ps against
+320 ps), size, and the flat run's hold and SRAM margin stay open, each listed with its figure in
+`signoff/pending`.
 
 The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
 Later RTL changes need a reason from a report, a review or a failing test. One was made and taken
@@ -37,8 +32,8 @@ reached. Commit b995362 started the partition's reset register at 0 in simulatio
 tests (that run's report was lost with the machine). `signoff`'s design check rejects an ifdef on a
 tool outside assertions (`rtl/tool_switches`), so the RTL is back at its frozen state, and the top
 bench instead turns the assertions off (`$assertoff`) until the reset has passed the top's
-synchronizer and the partitions' reset registers. `signoff`'s gate-level check has not yet run with
-that bench.
+synchronizer and the partitions' reset registers. With that bench, `signoff`'s gate-level check
+passes 24 of 24 tests on the top (top sign-off runs 3 and 4).
 
 ## Targets and results
 
@@ -48,37 +43,35 @@ that bench.
 | Request to data per bank, no contention | at most 9 cycles | 4 to 7 on every bank, mean 5.0 to 5.4 | `make req-to-data`, commit 42a78c2 |
 | Bank rq_ to rt_ latency | 2 to 5 cycles | 2 to 5 | partition `signoff` runs 4 and 5 (runs/signoff.csv) |
 | Line and branch coverage, both levels | at least 90% | 100% and 100% | `signoff --only coverage` in CI |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition `signoff` runs 4 and 5 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | top `signoff` run 1; the same in the CI dry run on 067a236, with the bench's `$assertoff` |
-| Partition setup and hold, extracted, 5% OCV | no negative slack | +4.3 ps setup at SS, +5.8 ps hold at FF, both modes | partition `signoff` runs 4 and 5 |
-| Top setup and hold | no negative slack | setup -58.3 ps at SS in func (87 endpoints), hold +2.5 ps; flat on both levels -69.8 ps setup at SS, +2.5 ps hold at FF: missed | top `signoff` run 1 on flow run 13; `make flat-timing` |
-| SRAM read address and enable, flat | 20 ps of margin | 17.6 ps: missed | `make flat-timing`, func at SS |
-| Partition utilization at floorplan | 52% | 52.1% (69.5% after routing) | `make layout-metrics` on run 14 |
-| Die aspect ratio | at most 1.25 | 1.085 (271.2 x 250.0 um) | run 13 |
-| Plain top channels | at most 12 um | 4.08 um at most | `make layout-metrics` on runs 13 and 14 |
-| SLVT share | at most 25% of cells, and of each loop | partition 2.3%, top 0.4%, grant loop 12.3% | `make layout-metrics` on runs 13 and 14 |
-| Partition cells | ceiling 44,000 | 14,717 synthesized, 17,481 placed | partition `signoff` runs 4 and 5 |
-| Top cells | ceiling 32,000 (size check at 48,000) | 57,656 synthesized (52,000 without buffers and ties): missed | top `signoff` run 1 |
-| Partition clock insertion | 350 ps (target 250) | 259.9 to 261.6 ps from the pin to the latest flop at SS, above the target | `make insertion-delay` on runs 13 and 14 |
-| Top trunk to a partition pin | 200 ps | 156.8 to 168.6 ps at SS | `make insertion-delay` on runs 13 and 14 |
-| Top flops against the partitions' flops | -50 to +45 ps | -46.4 to +34.6 ps against their mean of 413.2 ps at SS (-36.8 to +22.9 ps at FF) | `make insertion-delay` on runs 13 and 14 |
-| Block pin to any flop or SRAM | 595 ps | 447.8 ps at SS | `make insertion-delay` on runs 13 and 14 |
-| Partition power on its bench workload | | 8.87 mW, the SRAMs 0.512 and 0.514 mW (budget 1.5 mW each) | partition `signoff` runs 4 and 5 (`power/instances.tsv`) |
-| Static IR drop | 0.6% partition, 1.4% top | 0.39% partition (2.76 mV); 1.05% top (7.35 mV) | partition `signoff` runs 4 and 5; top `signoff` run 1 |
-| Block power on the top bench workload | | 93.0 mW (each partition at 8.87 mW from its own run) | top `signoff` run 1 |
-| DRC | no class of error beyond a stock block's | partition clean (18,063 markers in 14 classes that stock blocks break too); top: 29,372 V6 spacing markers in the band's grid: missed | partition `signoff` runs 4 and 5; top `signoff` run 1 |
-| Routing and LVS | no marker, no short | partition: none (7 detailed-routing passes, the last at 0 violations); top: LVS clean, 29 router markers (M3 spacing to VSS): missed | partition `signoff` runs 4 and 5, flow run 14; top `signoff` run 1 |
-| Scan shift through every chain | every chain | partition 4 of 4; top 16 of 16 (53,297 flops, through the partitions' chains) | `make scan-shift-bank` on run 11; `make scan-shift-top` on the final netlists of runs 13 and 14 |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition `signoff` runs 4 to 7 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | top `signoff` runs 3 and 5 |
+| Partition setup and hold, extracted, 5% OCV | no negative slack | +4.3 ps setup at SS, +5.8 ps hold at FF, both modes | partition `signoff` runs 4 to 7 |
+| Top setup and hold | no negative slack | setup +15.3 ps at SS; hold -19.3 ps at SS (-9.3 ps at FF) on 2 scan-input endpoints, both modes; flat on both levels +3.6 ps setup at SS, -6.4 ps hold at FF on the same path: hold missed | top `signoff` runs 4 and 5 on flow run 17; `make flat-timing` on run 17 |
+| SRAM read address and enable, flat | 20 ps of margin | 17.6 ps: missed | `make flat-timing` on runs 16 and 17, func at SS |
+| Partition utilization at floorplan | 52% | 52.1% (69.5% after routing) | `make layout-metrics` on runs 16 and 17 |
+| Die aspect ratio | at most 1.25 | 1.085 (271.2 x 250.0 um) | top `signoff` run 5 |
+| Plain top channels | at most 12 um | 4.08 um at most | `make layout-metrics` on runs 16 and 17 |
+| SLVT share | at most 25% of cells, and of each loop | partition 2.3%, top 0.6%, grant loop 12.3%, step loop 2.1% | `make layout-metrics` on run 17 |
+| Partition cells | ceiling 44,000 | 14,717 synthesized, 17,481 placed | partition `signoff` runs 4 to 7 |
+| Top cells | ceiling 32,000 (size check at 48,000) | 57,656 synthesized (52,000 without buffers and ties): missed | top `signoff` run 5 |
+| Partition clock insertion | 350 ps (target 250) | 259.9 to 261.7 ps from the pin to the latest flop at SS, above the target | `make insertion-delay` on runs 16 and 17 |
+| Top trunk to a partition pin | 200 ps | 152.4 to 162.9 ps at SS | `make insertion-delay` on runs 16 and 17 |
+| Top flops against the partitions' flops | -50 to +45 ps | -31.4 to +34.8 ps against their mean of 407.6 ps at SS (-29.9 to +25.6 ps at FF) | `make insertion-delay` on runs 16 and 17 |
+| Block pin to any flop or SRAM | 595 ps | 442.4 ps at SS | `make insertion-delay` on runs 16 and 17 |
+| Partition power on its bench workload | | 8.87 mW, the SRAMs 0.512 and 0.514 mW (budget 1.5 mW each) | partition `signoff` runs 4 to 7 (`power/instances.tsv`) |
+| Static IR drop | 0.6% partition, 1.4% top | 0.39% partition (2.76 mV); 1.05% top (7.35 mV) | partition `signoff` runs 4 to 7; top `signoff` runs 3 and 5 |
+| Block power on the top bench workload | | 93.0 mW (each partition at 8.87 mW from its own run) | top `signoff` runs 3 and 5 |
+| DRC | no class of error beyond a stock block's | partition clean (18,063 markers in 14 classes that stock blocks break too); top: none outside the 18 classes that stock blocks break too (79,063 markers in those, on 140 of 700 windows) | partition `signoff` runs 4 to 7; top `signoff` runs 4 and 5 |
+| Routing and LVS | no marker, no short | partition: none (7 detailed-routing passes, the last at 0 violations); top: none (5 passes, the last at 0 violations) | partition `signoff` runs 4 to 7; top `signoff` runs 4 and 5 on flow run 17 |
+| Scan shift through every chain | every chain | partition 4 of 4; top 16 of 16 (53,297 flops, through the partitions' chains) | `make scan-shift-bank` and `make scan-shift-top` on the final netlists of runs 16 and 17 |
 
-Partition `signoff` run 4 is the whole run recorded in `runs/signoff.csv`, on the database of flow
-run 14; run 2 was the one on run 11, which left routing shorts.
-Top `signoff` runs 1 and 2 are whole runs on the top's final database (flow run 13, with the
-partition of run 14); run 1 failed only on pending rows for checks that pass, and run 2, with
-those rows removed, is the one recorded in `runs/signoff.csv`, with the same figures. The flat scripts (`make insertion-delay`, `make flat-timing`) read both
-levels' final databases and their own extraction. The top's finish and GDS stages ran with
-`make -o build/jadraque_tpa/5_route.odb`, on run 13's routed database: run 13 was built on the
-partition's views from before its last routing passes (the LEF is the same, and the Liberty
-values differ by 0.63 ps at most), so a plain `make` now rebuilds the top from its floorplan.
+Top `signoff` run 5 is the whole run recorded in `runs/signoff.csv`, on flow run 17's final
+database with the partition of run 16, after the partition's run 7 in the same build. Run 4,
+before it, had failed only on two stale pending rows and on `levels`, since that build had no
+partition run of its own. The flat scripts (`make insertion-delay`, `make
+flat-timing`) read both levels' final databases and their own extraction. Run 17 reran only the
+top's ECO, finish and GDS stages, whose script has since changed in a comment, so a plain `make`
+repeats those three stages.
 
 ## Open items and known weaknesses
 
@@ -92,45 +85,31 @@ values differ by 0.63 ps at most), so a plain `make` now rebuilds the top from i
   where `signoff` gave +5.8 ps: extraction had annotated one corner only. The finish stage now
   reads the extracted SPEF into every corner, and its report gives +6.6 ps hold at FF on the
   same database.
-- The top misses setup after routing: -58.3 ps at SS in `signoff` run 1, -69.8 ps flat, on the
-  `rt_` paths from the partitions across the crossbar into the walkers' clock-gate enables. Global
-  routing estimated +0.0 ps. The routed wires across the band carry slews up to 438 ps (403 pins
-  over the 320 ps limit at SS), since the flow repaired only on global-route parasitics. Two
-  changes answer it, neither yet run on a routed top: the repair at global route now aims 40 ps
-  above zero slack and 20% under the slew and capacitance limits (`flow/jadraque_tpa/setup.tcl`),
-  and an ECO stage (`flow/stages/eco.tcl`) repairs slew and setup on the extracted wires by giving
-  cells their faster-Vt twins, which keep the outline and pins, so that no net is routed again.
-  An earlier form of that stage, which rerouted the changed nets, made the router assign every
-  track again and ran as long as the first detailed route. The Vt stage stops if any instance
-  changes its place, outline or pins; `tests/cases/eco_moved_cell.tcl` moves one cell, and the stage
-  then failed with FLW-0030 (seen on a small routed ASAP7 block, not yet on the top).
+- The top misses hold on two scan-input endpoints, by 19.3 ps at SS, 12.3 ps at TT and 9.3 ps at
+  FF, in both modes: `scan_in[5]` runs through its port buffer straight into the first flop of a
+  chain in `u_walker1`. The flow saw -2.0 ps there. The stages after the clock tree read the SDC
+  before `set_propagated_clock`, so the mean-arrival helper picked its reference flop on ideal
+  clocks, 17 ps later than sign-off's, and hold repair at global route under-counted every port
+  path by that much. The ECO stage cannot add 19 ps by Vt exchange alone. The fix, reading the SDC
+  again once the clocks are propagated, changes an input of every stage and needs a rebuild
+  (runs/top-eco-patches.rst). The flat run shows -6.4 ps at FF on the same path.
+- Slew is over the 320 ps limit on three pins of one net at SS (worst 338.2 ps): the flop
+  `u_walker3/u_rob/rows[0][373]_reg` drives a scan input across the walker. The ECO stage gave the
+  flop its SLVT twin (386.8 ps before); no larger flop has the same outline.
+- The ECO stage used to extract on the database that it saved, which dropped the router's 100,867
+  patches and left thousands of corner-spacing, minimum-area and enclosure markers in top sign-off
+  run 3. Its extraction now runs in a session of its own, and routing and LVS pass in top runs 4 and 5.
+- The ECO stage repairs slew and setup on the extracted wires by Vt exchange only, so that no net
+  is routed again; an earlier form that rerouted the changed nets made the router assign every
+  track again. It stops if any instance changes place, outline or pins, as
+  `tests/cases/eco_moved_cell.tcl` shows on a small routed ASAP7 block.
 - The SRAM read address and enable reach the SRAM with 17.6 ps of margin in the flat run, against
   the 20 ps that the specification asks.
-- The top's gate-level simulation stopped in every test at the first clock edge in `signoff` run
-  2, on the partition's protocol assertions from random starts. The bench now keeps assertions off
-  until reset has reached every register (above); `signoff`'s gate-level check has not yet run with
-  it.
-- `signoff`'s RTL comparison of the top found 4,708 of 10,479 registers whose next state differed
-  on run 13's netlists, and the netlist comparison 16 partition inputs: both came from the
-  partitions' 16 `scan_in` pins, which scan stitching drives after synthesis and no `[[inserted]]`
-  entry named. The entry now names them. On the same netlists the RTL comparison then proved
-  11,128 of 11,128 registers, but that report was lost with the machine; both checks wait for the
-  rebuilt top.
-- The top's DRC found 29,372 V6 spacing markers in the band, where the core grid's stacked vias
-  from M2 to M7 had no cut pitch. The floorplan now gives them a 78 nm pitch (46 nm between V6
-  cuts on a scratch floorplan); no routed top has it yet.
-- The top's detailed routing left 29 M3 spacing markers between signal wires and the grid's VSS
-  shapes, beside the stacks from the M2 rails to the M7 straps, whose seven cuts a level made M3
-  and M5 pads 0.5 um wide under every strap every 0.54 um. The stacks now have three cuts a level
-  (pads 0.18 to 0.2 um); no routed top has them yet, and the top's static drop, 1.05% against
-  1.4% before, must be measured again, since each stack's resistance rises by about half.
-- The top was built on the partition's views from before its last routing passes (the Liberty
-  values moved by 0.63 ps at most), and its finish and GDS stages ran on that routed database
-  with `make -o`. A plain `make` rebuilds the top from its floorplan.
-- `make signoff` from a clean checkout (flow run 16, runs/clean-rebuild.rst) rebuilt the partition
-  and signed it off (`SIGNOFF PASS`) in 2 h 27 min. The top's part of that run had not ended when
-  this was written; both levels from scratch take more than six hours here, mostly
-  in the top's detailed routing (3 h 49 min on 8 threads in run 13).
+- `make signoff` from a clean checkout (flow run 16, runs/clean-rebuild.rst) rebuilt both levels
+  to GDS and ran both sign-offs and the project's own checks. It took about nine and a half hours
+  over two attempts (the first was stopped in the top's detailed routing), more than one working
+  session here. Its top sign-off failed on stale pending rows and on
+  the lost patches, both since answered by run 17.
 - In one CI dry run, on a machine busy with other runs, `signoff`'s mutant check stopped with
   `prlimit: failed to execute .../mutants/bench0/test=collide.sh: Text file busy`: it ran a bench
   script that it had just written. The next dry run (commit 067a236, 13 passed, 0 failed, 21 min)
