@@ -96,9 +96,9 @@ Hold on the scan inputs
 
 Both runs miss hold on two scan-input endpoints, worst at SS by 19.3 ps, from ``scan_in[5]``
 through its port buffer to the first flop of a chain in ``u_walker1``. The flow saw -2.0 ps on the
-same path. The ports' delays count from a reference flop that the SDC's mean-arrival helper picks
+same path. The ports' delays count from a reference flop that the SDC's ``at_mean_arrival`` picks
 when the SDC is read. The clock-tree stage reads the SDC again after the tree is propagated, but
-every later stage reads it before ``set_propagated_clock``, so the helper saw ideal clocks and
+every later stage reads it before ``set_propagated_clock``, so it saw ideal clocks and
 picked ``u_walker3/u_step/inner_reuse[13]_reg`` (366.7 ps at SS), where sign-off picks a flop at
 349.4 ps. Hold repair at global route therefore saw 17 ps more slack on every port path than
 sign-off does. No Vt exchange adds 19 ps to a path whose only cell is the port buffer, and the

@@ -88,7 +88,7 @@ repeats those three stages.
 - The top misses hold on two scan-input endpoints, by 19.3 ps at SS, 12.3 ps at TT and 9.3 ps at
   FF, in both modes: `scan_in[5]` runs through its port buffer straight into the first flop of a
   chain in `u_walker1`. The flow saw -2.0 ps there. The stages after the clock tree read the SDC
-  before `set_propagated_clock`, so the mean-arrival helper picked its reference flop on ideal
+  before `set_propagated_clock`, so `at_mean_arrival` picked its reference flop on ideal
   clocks, 17 ps later than sign-off's, and hold repair at global route under-counted every port
   path by that much. The ECO stage cannot add 19 ps by Vt exchange alone. The fix, reading the SDC
   again once the clocks are propagated, changes an input of every stage and needs a rebuild
@@ -107,8 +107,8 @@ repeats those three stages.
   the 20 ps that the specification asks.
 - `make signoff` from a clean checkout (flow run 16, runs/clean-rebuild.rst) rebuilt both levels
   to GDS and ran both sign-offs and the project's own checks. It took about nine and a half hours
-  over two attempts (the first was stopped in the top's detailed routing), more than one working
-  session here. Its top sign-off failed on stale pending rows and on
+  over two attempts (the first was stopped in the top's detailed routing), longer than a working
+  day here. Its top sign-off failed on stale pending rows and on
   the lost patches, both since answered by run 17.
 - In one CI dry run, on a machine busy with other runs, `signoff`'s mutant check stopped with
   `prlimit: failed to execute .../mutants/bench0/test=collide.sh: Text file busy`: it ran a bench
