@@ -385,20 +385,80 @@ puts "eco: $slew_buffers buffers against slew, [expr {$added - $slew_buffers}] a
 global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_global_route.rpt
 
 # the detailed router routes every net that has guides, and the routed database keeps the guides
-# of every net: on a small routed block it assigned all tracks again. Only the nets without wires
-# keep their guides, and the router takes the others' wires as they stand.
+# of every net: on a small routed block it assigned all tracks again. A net without guides keeps
+# its wires, but the router did not move them either: with every routed net's guides cleared, a
+# trial on the top still had 221 M1 and 494 M2 spacing markers after its second pass (1,057 after
+# the first). So the nets whose guides come within eco_guide_reach of a new cell keep their guides and
+# are routed again with the new nets; every other net keeps its wires as they stand.
+set eco_guide_reach 2.0
+set bin_size 5.0
+set reach [ord::microns_to_dbu $eco_guide_reach]
+set bin [ord::microns_to_dbu $bin_size]
+set near [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $instances_before [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      dict lappend near $i,$j [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+proc near_new_cell {guide_box} {
+  upvar near near bin bin
+  set gx0 [$guide_box xMin]
+  set gy0 [$guide_box yMin]
+  set gx1 [$guide_box xMax]
+  set gy1 [$guide_box yMax]
+  for {set i [expr {$gx0 / $bin}]} {$i <= $gx1 / $bin} {incr i} {
+    for {set j [expr {$gy0 / $bin}]} {$j <= $gy1 / $bin} {incr j} {
+      if {![dict exists $near $i,$j]} {
+        continue
+      }
+      foreach area [dict get $near $i,$j] {
+        lassign $area x0 y0 x1 y1
+        if {$gx0 <= $x1 && $gx1 >= $x0 && $gy0 <= $y1 && $gy1 >= $y0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
 set guided 0
+set neighbours 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } elseif {[llength [$net getGuides]] > 0} {
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
     incr guided
+    continue
+  }
+  set keep 0
+  foreach guide $guides {
+    if {[near_new_cell [$guide getBox]]} {
+      set keep 1
+      break
+    }
+  }
+  if {$keep} {
+    incr neighbours
+  } else {
+    $net clearGuides
   }
 }
-puts "eco: $guided nets keep their guides for the detailed route"
+puts "eco: $guided new or split nets and $neighbours neighbouring nets keep their guides for the detailed route"
 estimate_parasitics -placement
 annotate_parasitics
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d pins over their slew limit, before the detailed route" \
