@@ -128,6 +128,7 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call block_rules,$(block))))
 
 # top ECO
 build/jadraque_tpa/stamps/eco: build/jadraque_tpa/5_route.odb $(jadraque_tpa_INPUTS) flow/stages/eco_extract.tcl \
+  flow/stages/eco_buffers.tcl \
   flow/stages/eco.tcl FORCE
 	$(stamp)
 build/jadraque_tpa/5_2_eco.odb: build/jadraque_tpa/stamps/eco
