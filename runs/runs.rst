@@ -221,6 +221,28 @@ off.
      - 60,889
      - 9,038
      - top-eco-patches
+   * - 18
+     - jadraque_tpa
+     - ECO with 205 buffers, stopped twice in its detailed route
+     - +15.3 (flow, before the route)
+     -
+     - +10.0 (flow, before the route)
+     -
+     - 729 and 1,038
+     -
+     -
+     - top-eco-buffers
+   * - 19
+     - jadraque_tpa
+     - ECO by Vt exchange, SDC read after the SPEF; the database of run 17 byte for byte
+     - +15.3
+     - 0
+     - -9.3 (-19.3 at SS)
+     - none
+     - 0
+     - 60,889
+     - 9,038
+     - top-eco-buffers
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -240,3 +262,6 @@ checkout of c8c4068 builds, and its top was routed and signed off after a restar
 which changes only documents.
 Run 17 used the flow of commit ae60b3f, whose ECO script rewords one comment of the script that
 ran, on run 16's routed top and partition, in a build of its own.
+Run 18 used the ECO stage of commits 8f1a8eb (18a) and 65197f6 (18b) on run 16's routed top, and
+run 19 the flow of commit 7256fc5, in the same build as run 17; run 19's figures are those of top
+sign-off run 5 on run 17, whose database it reproduced.

@@ -21,7 +21,11 @@ its own so that the router's patches survive (runs/top-eco-patches.rst). The top
 gate-level simulation, the RTL and netlist comparisons, mutants and static IR drop. Hold on two
 scan-input endpoints (-19.3 ps at SS), slew on one flop-driven net (3 pins, worst 338 ps against
 320 ps), size, and the flat run's hold and SRAM margin stay open, each listed with its figure in
-`signoff/pending`.
+`signoff/pending`. The ECO stage now times the ports on the routed wires and sees the hold miss
+(-19.1 ps); buffers against it and the slew, routed incrementally, left about 1,000 router markers
+in two trials (flow run 18) and are off. With them off, flow run 19 (`make` on run 16's routed
+top) wrote an ECO database with the same checksum as run 17's, so top run 5 stands for the
+committed flow (runs/top-eco-buffers.rst).
 
 The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
 Later RTL changes need a reason from a report, a review or a failing test. One was made and taken
@@ -46,7 +50,7 @@ passes 24 of 24 tests on the top (top sign-off runs 3 and 4).
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition `signoff` runs 4 to 7 |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | top `signoff` runs 3 and 5 |
 | Partition setup and hold, extracted, 5% OCV | no negative slack | +4.3 ps setup at SS, +5.8 ps hold at FF, both modes | partition `signoff` runs 4 to 7 |
-| Top setup and hold | no negative slack | setup +15.3 ps at SS; hold -19.3 ps at SS (-9.3 ps at FF) on 2 scan-input endpoints, both modes; flat on both levels +3.6 ps setup at SS, -6.4 ps hold at FF on the same path: hold missed | top `signoff` runs 4 and 5 on flow run 17; `make flat-timing` on run 17 |
+| Top setup and hold | no negative slack | setup +15.3 ps at SS; hold -19.3 ps at SS (-9.3 ps at FF) on 2 scan-input endpoints, both modes (the ECO stage's own report: -19.1 ps); flat on both levels +3.6 ps setup at SS, -6.4 ps hold at FF on the same path: hold missed | top `signoff` runs 4 and 5 on flow run 17, whose ECO database run 19 reproduced; `make flat-timing` on run 17 |
 | SRAM read address and enable, flat | 20 ps of margin | 17.6 ps: missed | `make flat-timing` on runs 16 and 17, func at SS |
 | Partition utilization at floorplan | 52% | 52.1% (69.5% after routing) | `make layout-metrics` on runs 16 and 17 |
 | Die aspect ratio | at most 1.25 | 1.085 (271.2 x 250.0 um) | top `signoff` run 5 |
@@ -70,8 +74,9 @@ database with the partition of run 16, after the partition's run 7 in the same b
 before it, had failed only on two stale pending rows and on `levels`, since that build had no
 partition run of its own. The flat scripts (`make insertion-delay`, `make
 flat-timing`) read both levels' final databases and their own extraction. Run 17 reran only the
-top's ECO, finish and GDS stages, whose script has since changed in a comment, so a plain `make`
-repeats those three stages.
+top's ECO, finish and GDS stages. Run 19 repeated the ECO stage with the committed flow and wrote
+the same database byte for byte (MD5 8eedca0e...), so `make` found finish and GDS up to date and
+every content stamp of both levels matches the committed files.
 
 ## Open items and known weaknesses
 
@@ -87,22 +92,33 @@ repeats those three stages.
   same database.
 - The top misses hold on two scan-input endpoints, by 19.3 ps at SS, 12.3 ps at TT and 9.3 ps at
   FF, in both modes: `scan_in[5]` runs through its port buffer straight into the first flop of a
-  chain in `u_walker1`. The flow saw -2.0 ps there. The stages after the clock tree read the SDC
-  before `set_propagated_clock`, so `at_mean_arrival` picked its reference flop on ideal
-  clocks, 17 ps later than sign-off's, and hold repair at global route under-counted every port
-  path by that much. The ECO stage cannot add 19 ps by Vt exchange alone. The fix, reading the SDC
-  again once the clocks are propagated, changes an input of every stage and needs a rebuild
-  (runs/top-eco-patches.rst). The flat run shows -6.4 ps at FF on the same path.
+  chain in `u_walker1`. The flat run shows -6.4 ps at FF on the same path.
+  - Cause: `load_stage` reads the SDC before it sets the wire parasitics, and `at_mean_arrival`
+    chooses its reference register while the SDC is read. It chose one 17 ps later at SS than
+    sign-off's, so hold repair at global route under-counted every input port by about that
+    much, and saw -2.0 ps on this path.
+  - The ECO stage now reads the SDC after the SPEF and reports -19.1 ps, but Vt exchange cannot
+    add delay and its buffers are off (below). Fixing `load_stage` changes an input of every stage
+    of both levels and needs a rebuild of both (run 16 took about nine and a half hours).
 - Slew is over the 320 ps limit on three pins of one net at SS (worst 338.2 ps): the flop
   `u_walker3/u_rob/rows[0][373]_reg` drives a scan input across the walker. The ECO stage gave the
-  flop its SLVT twin (386.8 ps before); no larger flop has the same outline.
+  flop its SLVT twin (386.8 ps before); no larger flop has the same outline. A buffer at the
+  loads needs the ECO's buffers, which are off (below).
 - The ECO stage used to extract on the database that it saved, which dropped the router's 100,867
   patches and left thousands of corner-spacing, minimum-area and enclosure markers in top sign-off
   run 3. Its extraction now runs in a session of its own, and routing and LVS pass in top runs 4 and 5.
 - The ECO stage repairs slew and setup on the extracted wires by Vt exchange only, so that no net
-  is routed again; an earlier form that rerouted the changed nets made the router assign every
-  track again. It stops if any instance changes place, outline or pins, as
+  is routed again. It stops if any instance changes place, outline or pins, as
   `tests/cases/eco_moved_cell.tcl` shows on a small routed ASAP7 block.
+  - Its buffers (`flow/stages/eco_buffers.tcl`, off) add 204 hold buffers and 1 slew buffer on
+    the top, legalised around the locked cells. Routed nets more than 2 um from a new cell lose
+    their guides, so that the router leaves their wires.
+  - In two trials the router still had about 1,000 markers after its first pass, among them 221 M1
+    and about 500 M2 spacing markers, which the first trial's second pass did not change. Where they lie was not
+    seen: the router writes its marker report only at the end, and a run of all seven passes takes
+    about three and a half hours here (runs/top-eco-buffers.rst).
+  - With the same case file, `FLOW_EDIT_LEGALISED` makes the buffers' own check (FLW-0031) stop
+    the stage on the small block.
 - The SRAM read address and enable reach the SRAM with 17.6 ps of margin in the flat run, against
   the 20 ps that the specification asks.
 - `make signoff` from a clean checkout (flow run 16, runs/clean-rebuild.rst) rebuilt both levels
