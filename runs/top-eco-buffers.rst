@@ -69,10 +69,37 @@ after four passes.
      - at the start of pass 1
 
 In both trials pass 0 left 221 M1 and about 500 M2 spacing markers, and in 18a pass 1 changed
-neither (221 and 494). Giving 18,881 neighbouring nets back their guides did not change them, so
-the markers do not come from wires that the router would not move. The router writes its marker
-report only at the end of the stage, so where they lie was not seen. A run to the end of the
-seven passes takes about three and a half hours here and was not made.
+neither (221 and 494). Giving 18,881 neighbouring nets back their guides did not change them.
+
+The router writes its marker report only at the end of the stage, so a third trial (18c, the
+stage of 18b in a scratch build, with ``route_iterations`` at 1) ran two passes and wrote it:
+1,038 markers after pass 0 and 727 after pass 1, 716 of them metal spacing (221 on M1).
+
+.. list-table:: Nets named in the 727 markers of trial 18c
+   :header-rows: 1
+
+   * - Net
+     - Markers
+   * - a clock tree's root net (``clknet_0_*``)
+     - 518
+   * - the trunk's delay nets, the clock port's nets
+     - 29
+   * - a clock gate's output net (the net that a ``clknet_0_`` tree is built on)
+     - 163
+   * - other nets (one on the split slew net)
+     - 17
+
+552 of them pair the net with VDD or VSS, on M1 and M2. Of the 314 signal nets that the markers
+name, 184 are clock nets, and 172 of those carry the tree's non-default rules (``CTS_NDR_*``,
+double spacing; 197 nets carry one, in the global-route database as in the routed one); the rest
+are mostly the clock nets' neighbours. Few markers come from the new cells (two name a net that
+the ECO made, one the split slew net). As it seems, the router, read into a new session, measures
+the clock nets' existing wires by their non-default spacing and does not mend them, although the first detailed route ended at zero and sign-off's
+routing and DRC checks pass on the same wires. Taking the rules off the nets that keep their wires
+(``setNonDefaultRule NULL``) before the ECO's detailed route is the next trial; it was not made,
+since with finish, GDS and sign-off it takes longer than was left.
+
+A run to the end of the seven passes takes about three and a half hours here and was not made.
 
 The stage's check that no placed cell moves was seen to fail on the small block, with the stage
 of commit 8f1a8eb, L cells, an 80 ps slew limit and a repair utilization of 100% (so that its hold

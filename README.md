@@ -114,9 +114,11 @@ every content stamp of both levels matches the committed files.
     the top, legalised around the locked cells. Routed nets more than 2 um from a new cell lose
     their guides, so that the router leaves their wires.
   - In two trials the router still had about 1,000 markers after its first pass, among them 221 M1
-    and about 500 M2 spacing markers, which the first trial's second pass did not change. Where they lie was not
-    seen: the router writes its marker report only at the end, and a run of all seven passes takes
-    about three and a half hours here (runs/top-eco-buffers.rst).
+    and about 500 M2 spacing markers, which the first trial's second pass did not change. A third
+    trial wrote the router's marker report after two passes (727 markers): 710 name a net of the
+    clock tree, mostly against VDD or VSS, and 172 of the clock nets named carry the tree's
+    double-spacing rules. The other 17 name other nets, a few of them at the new cells. Taking those rules off the nets that keep their wires
+    before the ECO's route is the next trial (runs/top-eco-buffers.rst).
   - With the same case file, `FLOW_EDIT_LEGALISED` makes the buffers' own check (FLW-0031) stop
     the stage on the small block.
 - The SRAM read address and enable reach the SRAM with 17.6 ps of margin in the flat run, against
