@@ -49,7 +49,7 @@ a full set of guides made track assignment handle 1,467 vertical and 922 horizon
 the guides of every net that still had wires cleared, 88 and 61. Both ended at zero violations
 after four passes.
 
-.. list-table:: Detailed routing after the ECO buffers on the top (14 threads)
+.. list-table:: Detailed routing after the ECO buffers on the top (14 threads; 18c and 18d below)
    :header-rows: 1
 
    * - Trial
@@ -95,9 +95,15 @@ double spacing; 197 nets carry one, in the global-route database as in the route
 are mostly the clock nets' neighbours. Few markers come from the new cells (two name a net that
 the ECO made, one the split slew net). As it seems, the router, read into a new session, measures
 the clock nets' existing wires by their non-default spacing and does not mend them, although the first detailed route ended at zero and sign-off's
-routing and DRC checks pass on the same wires. Taking the rules off the nets that keep their wires
-(``setNonDefaultRule NULL``) before the ECO's detailed route is the next trial; it was not made,
-since with finish, GDS and sign-off it takes longer than was left.
+routing and DRC checks pass on the same wires.
+
+Trial 18d, again in the scratch build, took the rules off the nets that keep their wires
+(``setNonDefaultRule NULL``) before the detailed route: 95 of the 197 nets, since the other 102
+lie within 2 um of a new cell and keep their guides and rules. Pass 0 then left 846 markers
+(23.2 min), with metal spacing down from 221 to 157 on M1 and from 502 to 375 on M2, about in
+proportion to the nets that lost their rules. The next trial takes the rules off every clock net
+before the ECO's route; it was not made, since with finish, GDS and sign-off it takes longer than
+was left. Neither 18c nor 18d changed the committed stage.
 
 A run to the end of the seven passes takes about three and a half hours here and was not made.
 

@@ -117,8 +117,10 @@ every content stamp of both levels matches the committed files.
     and about 500 M2 spacing markers, which the first trial's second pass did not change. A third
     trial wrote the router's marker report after two passes (727 markers): 710 name a net of the
     clock tree, mostly against VDD or VSS, and 172 of the clock nets named carry the tree's
-    double-spacing rules. The other 17 name other nets, a few of them at the new cells. Taking those rules off the nets that keep their wires
-    before the ECO's route is the next trial (runs/top-eco-buffers.rst).
+    double-spacing rules. The other 17 name other nets, a few of them at the new cells. A fourth
+    trial took the rules off the 95 of those nets that keep their wires, and M1 and M2 spacing
+    markers after the first pass fell from 221 and 502 to 157 and 375. Taking the rules off every
+    clock net before the ECO's route is the next trial (runs/top-eco-buffers.rst).
   - With the same case file, `FLOW_EDIT_LEGALISED` makes the buffers' own check (FLW-0031) stop
     the stage on the small block.
 - The SRAM read address and enable reach the SRAM with 17.6 ps of margin in the flat run, against
