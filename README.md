@@ -118,7 +118,7 @@ every content stamp of both levels matches the committed files.
     trial wrote the router's marker report after two passes (727 markers): 710 name a net of the
     clock tree, mostly against VDD or VSS, and 172 of the clock nets named carry the tree's
     double-spacing rules. The other 17 name other nets, a few of them at the new cells. A fourth
-    trial took the rules off the 95 of those nets that keep their wires, and M1 and M2 spacing
+    trial took the rules off the 95 rule-carrying nets that keep their wires, and M1 and M2 spacing
     markers after the first pass fell from 221 and 502 to 157 and 375. Taking the rules off every
     clock net before the ECO's route is the next trial (runs/top-eco-buffers.rst).
   - With the same case file, `FLOW_EDIT_LEGALISED` makes the buffers' own check (FLW-0031) stop
