@@ -101,7 +101,8 @@ Trial 18d, again in the scratch build, took the rules off the nets that keep the
 (``setNonDefaultRule NULL``) before the detailed route: 95 of the 197 nets, since the other 102
 lie within 2 um of a new cell and keep their guides and rules. Pass 0 then left 846 markers
 (23.2 min), with metal spacing down from 221 to 157 on M1 and from 502 to 375 on M2, about in
-proportion to the nets that lost their rules. The next trial takes the rules off every clock net
+proportion to the nets that lost their rules. Pass 1 left 536 (18c: 727), with 157 and 367 of
+them spacing on M1 and M2, which it again barely changed. The next trial takes the rules off every clock net
 before the ECO's route; it was not made, since with finish, GDS and sign-off it takes longer than
 was left. Neither 18c nor 18d changed the committed stage.
 
