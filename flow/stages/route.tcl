@@ -6,7 +6,15 @@ if {$::env(FLOW_STEP) eq "global"} {
 
   # global route
   set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-  set_global_routing_layer_adjustment M2-$max_layer 0.25
+  # layer adjustments
+  # the router's first pass left 10,345 violations in the partition and 24,163 at the top, most of
+  # them end-of-line keep-out, recheck and shorts on M2, where the cells' M1 pins are reached. With
+  # a flat 0.25 global route filled M2 and M3 as fully as the wider layers. Taking half of M2 and
+  # a third of M3 off global route's capacity, and leaving more of M4 and above, sends the longer
+  # wires up and leaves M2 to pin access.
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-$max_layer 0.15
   global_route -allow_congestion -congestion_iterations 20 \
     -congestion_report_file $build_dir/reports/5_1_global_route_congestion.rpt
 
@@ -102,5 +110,8 @@ load_stage 5_1_global_route
 
 # detailed route
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+# the router writes its markers after every pass (5_route_drc.rpt-N), so that the first pass's
+# can be placed on the layout
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $route_iterations -verbose 1
 save_stage 5_route
