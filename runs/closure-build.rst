@@ -258,3 +258,30 @@ top about 5 h (placement to global route 47 min, routing about 2.5 h on the run 
 to GDS about 40 min, sign-off 40 min). The marker locations of the first pass were not written
 (the router's report is written only at its end), so the cause of the M2 markers is not yet tied
 to the SRAM pins, the partition pins, the grid or the band.
+
+Router layers (flow run 22)
+---------------------------
+
+Flow run 22 is ``make -j2 -k signoff`` in a fresh clone of 5db3135 with an empty ``build/``, 13
+threads a level. Global route now takes 0.5 of M2's capacity, 0.35 of M3's and 0.15 of M4 and
+above, in place of a flat 0.25, so that M2 is left to pin access. The router writes its markers
+after every pass.
+
+.. list-table:: Partition detailed routing, 13 threads
+   :header-rows: 1
+
+   * - Run
+     - Passes (violations)
+     - Time
+   * - 21 (flat 0.25)
+     - 10,345, 1,656, 1,343, 11, 0
+     - 58 min
+   * - 22
+     - 8,986, 1,418, 987, 16, 2, 2, 0
+     - about 24 min (5.1, 7.2, 6.5, 4.1, 0.7, 0.2 min and the last pass)
+
+First pass of run 22: M2 end-of-line keep-out 2,283 (run 20: 2,889), recheck 1,580, shorts 484.
+Global route ended at +5.8 ps setup and +8.7 ps hold, 68.6% utilization. Partition sign-off in
+this build: ``SIGNOFF PASS tpa_bank: 27 passed``, setup +10.4 ps, hold +4.4 ps, 8.86 mW, die
+5,612 um2. The top's stages were still running when this record was written; the change is not
+yet measured at the top.

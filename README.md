@@ -85,7 +85,9 @@ every content stamp of both levels matches the committed files.
   most of them M2 end-of-line keep-out, recheck and shorts. Taking the clock tree's double
   spacing off M1 to M3 did not change the count. The marker locations of the first pass have not
   been written yet, so the cause is not yet tied to the SRAM pins, the partition pins, the grid or
-  the band. A whole `make signoff` takes about seven hours against the five asked.
+  the band. A whole `make signoff` takes about seven hours against the five asked. Flow run 22
+  (5db3135) cut the partition's detailed routing from 58 to about 24 minutes by keeping M2 free for
+  pin access at global route (runs/closure-build.rst); the top is not yet measured with it.
 
 - The partition routes at 69.5% utilization and needs seven detailed-routing passes (1 h 43 min
   on 8 threads). Run 11's four passes left 25 markers and 7 shorts; `route_iterations` is now 8,
