@@ -300,5 +300,5 @@ run 19 the flow of commit 7256fc5, in the same build as run 17; run 19's figures
 sign-off run 5 on run 17, whose database it reproduced.
 Run 20 is ``make -j2 -k signoff`` in a fresh clone of 4932c96, stopped in the top's detailed
 routing; run 21 is ``make signoff-bank`` in a fresh clone of facadc2, which adds the partition's
-fanout bound and ECO stage (runs/closure-build.rst). Run 22 is `make -j2 -k signoff` in a fresh clone
+fanout bound and ECO stage (runs/closure-build.rst). Run 22 is ``make -j2 -k signoff`` in a fresh clone
 of 5db3135 (router layers); its partition signed off, its top had not ended at the record.
