@@ -285,3 +285,160 @@ Global route ended at +5.8 ps setup and +8.7 ps hold, 68.6% utilization. Partiti
 this build: ``SIGNOFF PASS tpa_bank: 27 passed``, setup +10.4 ps, hold +4.4 ps, 8.86 mW, die
 5,612 um2. The top's stages were still running when this record was written; the change is not
 yet measured at the top.
+
+
+Clean build (flow run 23)
+-------------------------
+
+Flow run 23 is ``make -j2 -k signoff`` in a fresh clone of c408866 with an empty ``build/``, 13
+threads a level, started at 17:29. Its flow is that of run 22 (5db3135). Stage times are from
+``scripts/stage_times.py``:
+
+.. list-table:: Flow run 23 by stage
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Time
+   * - ``tpa_bank``
+     - synthesis to clock tree
+     - 5.5 min
+   * - ``tpa_bank``
+     - global route
+     - 5.2 min
+   * - ``tpa_bank``
+     - detailed route (7 passes: 8,986, 1,418, 987, 16, 2, 2, 0)
+     - 23.4 min
+   * - ``tpa_bank``
+     - ECO, finish, GDS and views
+     - 3 min
+   * - ``jadraque_tpa``
+     - synthesis (beside the partition) and floorplan to clock tree
+     - 15 min
+   * - ``jadraque_tpa``
+     - global route
+     - 9.8 min
+   * - ``jadraque_tpa``
+     - detailed route (8 passes: 21,062, 2,764, 2,098, 84, 3, 1, 1, 0)
+     - 42.7 min
+   * - ``jadraque_tpa``
+     - ECO and finish
+     - 6 min
+   * - ``jadraque_tpa``
+     - GDS
+     - 10.8 min
+   * - both
+     - top sign-off (beside the own checks), from 19:33
+     - 29 min
+
+The top's GDS was written at 19:32, 2 h 3 min after the start, and ``make`` ended at about
+20:02, 2 h 33 min after it (the partition's sign-off and the own checks ran beside the top's
+stages). Run 20 had needed 53 minutes for the top router's first pass alone; the layer
+adjustments of run 22 bring the whole top detailed routing to 43 minutes.
+
+Verdicts
+^^^^^^^^
+
+::
+
+    SIGNOFF PASS tpa_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL jadraque_tpa (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's two failures say only that its pending rows were stale::
+
+    FAIL  electrical   13 of 14 items passed, 281 s
+            fail pending/*: nothing fails under the pending row jadraque_tpa:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 283 s
+            fail pending/*: nothing fails under the pending row jadraque_tpa:slack: remove the row
+
+Commit a2a9e38 removes both rows. ``signoff run signoff/jadraque_tpa.toml --only
+slack,electrical`` on run 23's databases with that commit's ``signoff/pending`` then gives
+``PASS electrical 13 of 13`` and ``PASS slack 36 of 36``. Run 24 is the clean build of a2a9e38.
+
+The project's own checks on run 23: four-state (passed, and the run without a reset failed as it
+must), request to data (4 to 7 cycles on every bank, 2.880 triangles per cycle), layout metrics
+(every item passed), partition scan shift (5 passed, 0 failed), top scan shift (17 passed, 0
+failed), insertion delay (every item passed) and flat timing (every group passed) passed.
+``make budgets`` failed on 27 group budgets at SS and 5 at FF (below).
+
+Each class, before and after
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Before (run 17, top sign-off run 5 and flat)
+     - Run 23
+   * - Top hold
+     - -19.3 ps at SS, -9.3 ps at FF on ``scan_in[5]``
+     - +20.5 ps at SS, +14.5 ps at TT, +1.8 ps at FF, both modes; the worst path is inside
+       ``u_walker3/u_step`` (``outer_point[5]_reg`` to ``outer_reuse[5]_reg``), so no scan input
+       is below those figures; their own slack was not reported
+   * - Top slew
+     - 338.2 ps against 320 ps on a scan hop in ``u_walker3``
+     - no pin over its limit; worst 319.7 ps at ``u_distributor/u_write/_0596_/Y`` at SS (0.3 ps
+       of margin). The ECO stage exchanged 45 drivers for a faster Vt against 47 pins over the
+       limit on the routed wires; it added no buffer
+   * - Top setup
+     - +15.3 ps at SS
+     - +20.6 ps at SS
+   * - Flat hold
+     - -6.4 ps at FF on ``scan_in[5]``
+     - +1.8 ps at FF, func and shift
+   * - Flat setup
+     - +3.6 ps at SS (``u_bank7`` into ``u_walker0``'s clock gate)
+     - +10.4 ps at SS (inside ``u_bank0``, ``rq_row_q[2]_reg`` to ``u_rows/count[0][3]_reg``);
+       that ``rt_`` path into ``u_walker3``'s clock gate has +21.7 ps
+   * - SRAM read address and enable, flat
+     - 17.6 ps against 20 ps
+     - 52.4 ps (``u_bank2/rq_row_q[2]_reg`` to ``u_sram_a/raddr_in[6]``)
+   * - Routing
+     - top first pass 24,163 in 53 min, whole route about 2.5 h
+     - top first pass 21,062 in 10 min, whole route 43 min, 0 violations
+   * - ``make signoff`` time
+     - about 7 h by stage (runs 16, 20, 21)
+     - 2 h 33 min
+
+At global route the top's port report timed the scan inputs at -0.9 ps at SS and -0.0 ps at FF
+against the register chosen on the wires (``u_walker2/u_rob/rows[0][283]_reg``), and at +18.9 ps
+against the one chosen at loading, so hold repair worked on the first figure; global route then
+ended at +40.5 ps setup and +9.2 ps hold against a 10 ps margin.
+
+Hold repair and area
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Hold buffers (logs of run 23; ``make area-shares`` for the points)
+   :header-rows: 1
+
+   * - Level
+     - Clock tree stage
+     - Global route stage
+     - In the final netlist
+     - Points of utilization
+   * - ``tpa_bank``
+     - 214 at 203 endpoints
+     - 321 at 321 endpoints
+     - 535
+     - 1.12
+   * - ``jadraque_tpa``
+     - 895 at 959 endpoints
+     - 1,586 at 1,650 endpoints
+     - 1,784 (setup repair removed the rest)
+     - 1.17
+
+The partition grows from 52.15 points of logic at the floorplan to 55.10 routed; scan flops add
+7.86 points, repair buffers 2.56, the clock tree 1.42, hold buffers 1.12, port buffers 0.50 and
+the scan repeaters 0.07. The top's points are of its core less the partitions: logic 34.17, scan
+flops 3.75, repair 1.43, hold 1.17, clock tree 0.84, ports 0.35.
+
+Budgets
+^^^^^^^
+
+``make budgets`` splits each flat path at the partition's mean flop clock and compares the two
+parts with the partition SDC's input and output delays. Flat slack is positive on every group,
+but 27 group budgets miss at SS and 5 at FF. The largest: the top's part of ``u_bank3``'s
+``scan_out*`` is 192.8 ps over its 400 ps; the partition's part of every ``rq_*`` group is 42.5
+to 80.1 ps over its 300 ps, on the hold buffers at the partition's inputs; the top's part of
+``u_bank4``'s ``fr_*`` misses its 0 ps minimum by 23.9 ps at FF. The full tables are in the
+integration notes, Budgets; ``signoff/pending`` lists the class.
