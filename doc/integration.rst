@@ -14,11 +14,11 @@ name the run that measured them.
 Outline and pins
 ----------------
 
-The die is 271.2 x 250.0 um (67,806 um2, aspect ratio 1.085), as measured by top sign-off run 5
-on flow run 17. The partitions stand in two columns of four with a band of 74.5 um between them
+The die is 271.2 x 250.0 um (67,806 um2, aspect ratio 1.085), as measured by top sign-off on flow
+run 23. The partitions stand in two columns of four with a band of 74.5 um between them
 that holds the top's logic. The partitions keep at least 2.16 um from the die edge, and the
 channels between the partitions of a column are at most 4.08 um wide (``make layout-metrics`` on
-flow runs 16 and 17) and hold no cells. Standard cells are placed in the band only, 1.08 um clear
+flow run 23) and hold no cells. Standard cells are placed in the band only, 1.08 um clear
 of the partitions.
 
 Every signal pin lies on the north or the south edge, within the band's width, and is spread
@@ -108,7 +108,7 @@ The chip grid connects to the M9 straps.
 The static IR-drop limit of 2% per rail covers the block alone and is shared as 0.6% inside each
 partition and 1.4% in the top, because the drops of the two levels add. The drop of the chip grid
 up to the block's M9 pins comes on top of it. Each SRAM is taken at 1.5 mW for IR drop. The block
-draws 93.0 mW on the top testbench's workload (top sign-off run 5). The following table is
+draws 92.8 mW on the top testbench's workload (top sign-off on flow run 23). The following table is
 generated.
 
 .. include:: integration_figures.rst
@@ -273,14 +273,18 @@ from its port within 2%, and each one that does not is listed with that path.
 Open items
 ----------
 
-The partition is signed off (``SIGNOFF PASS`` in partition sign-off run 9, flow run 21). The block is
-not. Its last whole sign-off, top run 5 on flow run 17, gave ``SIGNOFF OPEN``, and the following
-stay open, each with its figure in the sign-off folder's list of open items.
+Flow run 23 is a clean build of both levels (runs/closure-build.rst, Clean build). Its partition
+gives ``SIGNOFF PASS`` (27 passed). Its top met every figure that sign-off judges: setup +20.6 ps
+at SS, hold +1.8 ps at FF (+20.5 ps at SS), no slew, capacitance or fanout miss, routing, LVS and
+DRC passed. Its verdict was ``SIGNOFF FAIL`` only because two rows of the sign-off folder's list
+of open items named misses that no longer occur, and commit a2a9e38 removes them. The following
+stay open.
 
-* Hold misses on two scan-input endpoints by 19.3 ps at SS and 9.3 ps at FF in both modes
-  (``scan_in[5]`` into the first flop of a chain in ``u_walker1``). Flat timing on both levels
-  shows -6.4 ps at FF on the same path.
-* Slew is 338.2 ps against 320 ps on three pins of one flop-driven net at SS.
-* The SRAM read address and enable reach the SRAM with 17.6 ps of margin in the flat run, against
-  the 20 ps asked.
+* The partition SDC's port budgets, split at each partition's mean flop clock, miss on 27 groups
+  at SS and 5 at FF, although flat slack is positive on every group (Budgets, above). The
+  largest: the top's part of ``u_bank3``'s ``scan_out*`` is 192.8 ps over its 400 ps, and the
+  partition's part of the ``rq_*`` groups is up to 80.1 ps over its 300 ps, on its input hold
+  buffers.
+* The worst slew in the top is 319.7 ps against the 320 ps limit at SS, and the worst hold at FF
+  is +1.8 ps: both pass with almost no margin.
 * The SRAM views are typical only, so every SRAM figure is an estimate.

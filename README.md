@@ -10,19 +10,14 @@ crossbar and the clock trunk.
 
 ![routed top](runs/jadraque_tpa_routed.png)
 
-The partition `tpa_bank` is signed off: flow run 21, `make signoff-bank` from a clean checkout of
-facadc2, gives `SIGNOFF PASS` with 27 checks passed (partition sign-off run 9, +13.4 ps setup at
-SS, +7.8 ps hold at FF, runs/closure-build.rst). The block as a whole is not signed off. The
-closure build (flow run 20, from a clean checkout of 4932c96) changed the flow at the cause of
-each of the top's misses: every stage now reads the SDC on its own wires, so that the ports are
-timed against the register that sign-off picks; scan hops are bounded at 60 um with repeaters;
-the partition's stages work to the SRAM's 20 ps margin; and global route repairs setup again after
-its hold buffers. Its partition missed setup by 3.6 ps and slew on one 55-load net, which run 21
-answers with a fanout bound and the ECO stage at both levels. Its top reached the router's first
-pass (24,163 violations, 53 min) and was stopped there, so the top's last whole sign-off is still
-run 5 on flow run 17 (`SIGNOFF OPEN`, 26 passed, hold -19.3 ps and slew 338 ps open), made by the
-flow before these changes. A whole `make signoff` takes about seven hours here, against the five
-asked.
+Flow run 23, `make signoff` from a clean checkout of c408866 with an empty `build/`, built both
+levels to GDS, signed both off and ran the project's own checks in 2 h 33 min
+(runs/closure-build.rst, Clean build). The partition gave `SIGNOFF PASS` (27 passed). The top met
+every figure that `signoff` judges (setup +20.6 ps at SS, hold +1.8 ps at FF, no slew miss, zero
+routing violations, DRC and LVS passed), but its verdict was `SIGNOFF FAIL` on two rows of
+`signoff/pending` that named misses which no longer occur. Commit a2a9e38 removes those rows, and
+`signoff --only slack,electrical` on run 23's databases with it passes both checks. Flow run 24
+is the clean build of a2a9e38.
 
 The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
 Later RTL changes need a reason from a report, a review or a failing test. One was made and taken
@@ -36,111 +31,75 @@ bench instead turns the assertions off (`$assertoff`) until the reset has passed
 synchronizer and the partitions' reset registers. With that bench, `signoff`'s gate-level check
 passes 24 of 24 tests on the top (top sign-off runs 3 and 4).
 
+## Release 1.0
+
+Release 1.0 is commit a2a9e38: the RTL of 443e57a (frozen), the flow of 5db3135, and
+`signoff/pending` without the top's slack and slew rows. Its figures come from flow run 23, whose
+sources differ from it only in `signoff/pending`.
+
+| Level | Verdict | Run |
+|---|---|---|
+| `tpa_bank` | `SIGNOFF PASS`, 27 passed | partition sign-off in flow run 23 (c408866) |
+| `jadraque_tpa` | `SIGNOFF FAIL` on c408866, on the two stale pending rows only; `slack` and `electrical` pass with a2a9e38's rows | top sign-off in flow run 23; `signoff --only slack,electrical` on its databases |
+
+The whole top verdict on a2a9e38 awaits flow run 24. The project's budget check (`make budgets`)
+fails, as listed under open items.
+
 ## Targets and results
+
+Figures are from flow run 23 (clean build of c408866, runs/closure-build.rst) unless a row
+names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput, workload mix | at least 2.88 triangles per cycle (fixed at RTL freeze) | 2.88 | top bench `workload` in `signoff --only bench`, RTL of 443e57a (frozen); the same in the CI dry run on 067a236 |
-| Request to data per bank, no contention | at most 9 cycles | 4 to 7 on every bank, mean 5.0 to 5.4 | `make req-to-data`, commit 42a78c2 |
-| Bank rq_ to rt_ latency | 2 to 5 cycles | 2 to 5 | partition `signoff` runs 4 and 5 (runs/signoff.csv) |
-| Line and branch coverage, both levels | at least 90% | 100% and 100% | `signoff --only coverage` in CI |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition `signoff` runs 4 to 7 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | top `signoff` runs 3 and 5; `signoff --only lock,design,bench,coverage,mutants` on 5e24730 |
-| Partition setup and hold, extracted, 5% OCV | no negative slack | +13.4 ps setup at SS, +7.8 ps hold at FF, both modes | partition `signoff` run 9 on flow run 21 (run 20: -3.6 ps, runs/closure-build.rst) |
-| Top setup and hold | no negative slack | setup +15.3 ps at SS; hold -19.3 ps at SS (-9.3 ps at FF) on 2 scan-input endpoints, both modes (the ECO stage's own report: -19.1 ps); flat on both levels +3.6 ps setup at SS, -6.4 ps hold at FF on the same path: hold missed | top `signoff` runs 4 and 5 on flow run 17, whose ECO database run 19 reproduced; `make flat-timing` on run 17 |
-| SRAM read address and enable, flat | 20 ps of margin | flat 17.6 ps on runs 16 and 17: missed; the partition's own timing of its read address is 52.9 ps on run 21 (26.5 ps on run 20, 17.1 ps on run 16); flat not yet run on it | `make flat-timing` on runs 16 and 17; partition timing in runs/closure-build.rst |
-| Partition utilization at floorplan | 52% | 52.1% (68.7% after routing on run 21: scan flops 7.9 points, repair buffers 2.6, clock tree 1.4, hold 1.1) | `make layout-metrics` on runs 16 and 17; `make area-shares` on run 21 |
-| Die aspect ratio | at most 1.25 | 1.085 (271.2 x 250.0 um) | top `signoff` run 5 |
-| Plain top channels | at most 12 um | 4.08 um at most | `make layout-metrics` on runs 16 and 17 |
-| SLVT share | at most 25% of cells, and of each loop | partition 2.3%, top 0.6%, grant loop 12.3%, step loop 2.1% | `make layout-metrics` on run 17 |
-| Partition cells | ceiling 44,000 | 14,717 synthesized, 17,748 placed | partition `signoff` run 9 on flow run 21 |
-| Top cells | ceiling 116,000 | 57,656 synthesized | top `signoff --only size` on flow run 20 |
-| Partition clock insertion | 350 ps (target 250) | 259.9 to 261.7 ps from the pin to the latest flop at SS, above the target | `make insertion-delay` on runs 16 and 17 |
-| Top trunk to a partition pin | 200 ps | 152.4 to 162.9 ps at SS | `make insertion-delay` on runs 16 and 17 |
-| Top flops against the partitions' flops | -50 to +45 ps | -31.4 to +34.8 ps against their mean of 407.6 ps at SS (-29.9 to +25.6 ps at FF) | `make insertion-delay` on runs 16 and 17 |
-| Block pin to any flop or SRAM | 595 ps | 442.4 ps at SS | `make insertion-delay` on runs 16 and 17 |
-| Partition power on its bench workload | | 8.87 mW, the SRAMs 0.512 and 0.514 mW (budget 1.5 mW each) | partition `signoff` runs 4 to 7 (`power/instances.tsv`) |
-| Static IR drop | 0.6% partition, 1.4% top | 0.39% partition (2.76 mV); 1.05% top (7.35 mV) | partition `signoff` runs 4 to 7; top `signoff` runs 3 and 5 |
-| Block power on the top bench workload | | 93.0 mW (each partition at 8.87 mW from its own run) | top `signoff` runs 3 and 5 |
-| DRC | no class of error beyond a stock block's | partition clean (18,063 markers in 14 classes that stock blocks break too); top: none outside the 18 classes that stock blocks break too (79,063 markers in those, on 140 of 700 windows) | partition `signoff` runs 4 to 7; top `signoff` runs 4 and 5 |
-| Routing and LVS | no marker, no short | partition: none (7 detailed-routing passes, the last at 0 violations); top: none (5 passes, the last at 0 violations) | partition `signoff` runs 4 to 7; top `signoff` runs 4 and 5 on flow run 17 |
-| Partition outline | 5,556 to 5,668 um2 | 5,612 um2 | partition `signoff` run 9 |
-| `make signoff` from a clean checkout | at most 5 hours | about 7 hours by stage (partition 1 h 45 min, top about 5 h): missed | runs 16, 20 and 21 |
-| Scan shift through every chain | every chain | partition 4 of 4; top 16 of 16 (53,297 flops, through the partitions' chains) | `make scan-shift-bank` and `make scan-shift-top` on the final netlists of runs 16 and 17 |
-
-Top `signoff` run 5 is the whole run recorded in `runs/signoff.csv`, on flow run 17's final
-database with the partition of run 16, after the partition's run 7 in the same build. Run 4,
-before it, had failed only on two stale pending rows and on `levels`, since that build had no
-partition run of its own. The flat scripts (`make insertion-delay`, `make
-flat-timing`) read both levels' final databases and their own extraction. Run 17 reran only the
-top's ECO, finish and GDS stages. Run 19 repeated the ECO stage with the committed flow and wrote
-the same database byte for byte (MD5 8eedca0e...), so `make` found finish and GDS up to date and
-every content stamp of both levels matches the committed files.
+| Sustained throughput, workload mix | at least 2.88 triangles per cycle (fixed at RTL freeze) | 2.88 | top sign-off bench and `make req-to-data` (workload) in flow run 23; RTL of 443e57a |
+| Request to data per bank, no contention | at most 9 cycles | 4 to 7 on every bank, mean 5.0 to 5.4 (crowded: up to 13) | `make req-to-data` in flow run 23 |
+| Bank rq_ to rt_ latency | 2 to 5 cycles | at most 5 | partition sign-off bench in flow run 23 |
+| Line and branch coverage, both levels | at least 90% | 100% and 100% | sign-off of both levels in flow run 23 |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition sign-off in flow run 23 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | top sign-off in flow run 23 |
+| Partition setup and hold, extracted, 5% OCV | no negative slack | +10.4 ps setup at SS, +4.4 ps hold at FF, both modes | partition sign-off in flow run 23 |
+| Top setup and hold | no negative slack | +20.6 ps setup at SS; hold +20.5 ps at SS, +14.5 ps at TT, +1.8 ps at FF, both modes | top sign-off in flow run 23 |
+| Flat setup and hold, both levels | no negative slack | +10.4 ps setup at SS, +1.8 ps hold at FF, both modes | `make flat-timing` in flow run 23 |
+| SRAM read address and enable, flat | 20 ps of margin | 52.4 ps | `make flat-timing` in flow run 23 |
+| Slew, capacitance, fanout | within the Liberty and SDC limits | no miss at either level; the top's worst slew is 319.7 ps against 320 ps | sign-off of both levels in flow run 23 |
+| Partition utilization at floorplan | 52% | 52.1% (68.6% routed: scan flops 7.9 points, repair buffers 2.6, clock tree 1.4, hold 1.1, ports 0.5) | `make layout-metrics` and `make area-shares` on flow run 23 |
+| Die aspect ratio | at most 1.25 | 1.085 (271.2 x 250.0 um) | top sign-off in flow run 23 |
+| Top outline | at most 68,480 um2 | 67,806 um2 | top sign-off in flow run 23 |
+| Partition outline | 5,556 to 5,668 um2 | 5,612 um2 | partition sign-off in flow run 23 |
+| Plain top channels | at most 12 um | 4.08 um at most | `make layout-metrics` in flow run 23 |
+| SLVT share | at most 25% of cells, and of each loop | partition 2.1%, top 0.6%, grant loop 14.8%, step loop 3.2% | `make layout-metrics` in flow run 23 |
+| Partition cells | ceiling 44,000 | 14,717 synthesized, 17,734 placed | partition sign-off in flow run 23 |
+| Top cells | ceiling 116,000 | 57,656 synthesized, 61,284 placed | top sign-off in flow run 23 |
+| Partition clock insertion | 350 ps (target 250) | 268.5 to 270.8 ps from the pin to the latest flop at SS, above the target | `make insertion-delay` in flow run 23 |
+| Top trunk to a partition pin | 200 ps | 160.0 to 175.6 ps at SS | `make insertion-delay` in flow run 23 |
+| Top flops against the partitions' flops | -50 to +45 ps | -23.8 to +41.0 ps against their mean of 420.0 ps at SS (-24.5 to +32.3 ps at FF) | `make insertion-delay` in flow run 23 |
+| Block pin to any flop or SRAM | 595 ps | 461.0 ps at SS | `make insertion-delay` in flow run 23 |
+| Partition power on its bench workload | | 8.86 mW, the SRAMs 0.502 and 0.504 mW (budget 1.5 mW each) | partition sign-off in flow run 23 (`power/instances.tsv`) |
+| Static IR drop | 0.6% partition, 1.4% top | 0.41% partition (2.86 mV); 1.05% top (7.34 mV) | sign-off of both levels in flow run 23 |
+| Block power on the top bench workload | | 92.8 mW (each partition at 8.86 mW from its own run) | top sign-off in flow run 23 |
+| DRC | no class of error beyond a stock block's | none at either level; partition 18,507 markers in 14 rules that stock blocks break too, top 79,978 in 19 such rules (on 140 of 700 windows) | sign-off of both levels in flow run 23 |
+| Routing and LVS | no marker, no short | none at either level (partition 7 detailed-routing passes, top 8, each ending at 0 violations) | sign-off of both levels in flow run 23 |
+| `make signoff` from a clean checkout | at most 5 hours | 2 h 33 min | flow run 23 |
+| Scan shift through every chain | every chain | partition 4 of 4 chains; top 16 of 16 (53,297 flops, through the partitions' chains) | `make scan-shift-bank` and `make scan-shift-top` in flow run 23 |
+| Port budgets of the partition SDC against flat timing | each budget met | 27 group budgets missed at SS and 5 at FF, though flat slack is positive on every group: missed | `make budgets` in flow run 23 |
 
 ## Open items and known weaknesses
 
-- The top has not been routed to the end with the flow of 4932c96 and later. Its hold at the
-  scan inputs, its slew and the flat timing are known only from flow run 17, before the changes.
-- The router's first pass leaves about 24,000 violations at the top and 10,000 in the partition,
-  most of them M2 end-of-line keep-out, recheck and shorts. Taking the clock tree's double
-  spacing off M1 to M3 did not change the count. The marker locations of the first pass have not
-  been written yet, so the cause is not yet tied to the SRAM pins, the partition pins, the grid or
-  the band. A whole `make signoff` takes about seven hours against the five asked. Flow run 22
-  (5db3135) cut the partition's detailed routing from 58 to about 24 minutes by keeping M2 free for
-  pin access at global route (runs/closure-build.rst); the top is not yet measured with it.
-
-- The partition routes at 69.5% utilization and needs seven detailed-routing passes (1 h 43 min
-  on 8 threads). Run 11's four passes left 25 markers and 7 shorts; `route_iterations` is now 8,
-  and the router stops at zero violations after the seventh pass.
-- The partition's own finish report used to time hold at -34 ps into the SRAM write data at FF,
-  where `signoff` gave +5.8 ps: extraction had annotated one corner only. The finish stage now
-  reads the extracted SPEF into every corner, and its report gives +6.6 ps hold at FF on the
-  same database.
-- The top misses hold on two scan-input endpoints, by 19.3 ps at SS, 12.3 ps at TT and 9.3 ps at
-  FF, in both modes: `scan_in[5]` runs through its port buffer straight into the first flop of a
-  chain in `u_walker1`. The flat run shows -6.4 ps at FF on the same path.
-  - Cause: `load_stage` reads the SDC before it sets the wire parasitics, and `at_mean_arrival`
-    chooses its reference register while the SDC is read. It chose one 17 ps later at SS than
-    sign-off's, so hold repair at global route under-counted every input port by about that
-    much, and saw -2.0 ps on this path.
-  - The ECO stage now reads the SDC after the SPEF and reports -19.1 ps, but Vt exchange cannot
-    add delay and its buffers are off (below). Fixing `load_stage` changes an input of every stage
-    of both levels and needs a rebuild of both (run 16 took about nine and a half hours).
-- Slew is over the 320 ps limit on three pins of one net at SS (worst 338.2 ps): the flop
-  `u_walker3/u_rob/rows[0][373]_reg` drives a scan input across the walker. The ECO stage gave the
-  flop its SLVT twin (386.8 ps before); no larger flop has the same outline. A buffer at the
-  loads needs the ECO's buffers, which are off (below).
-- The ECO stage used to extract on the database that it saved, which dropped the router's 100,867
-  patches and left thousands of corner-spacing, minimum-area and enclosure markers in top sign-off
-  run 3. Its extraction now runs in a session of its own, and routing and LVS pass in top runs 4 and 5.
-- The ECO stage repairs slew and setup on the extracted wires by Vt exchange only, so that no net
-  is routed again. It stops if any instance changes place, outline or pins, as
-  `tests/cases/eco_moved_cell.tcl` shows on a small routed ASAP7 block.
-  - Its buffers (`flow/stages/eco_buffers.tcl`, off) add 204 hold buffers and 1 slew buffer on
-    the top, legalised around the locked cells. Routed nets more than 2 um from a new cell lose
-    their guides, so that the router leaves their wires.
-  - In two trials the router still had about 1,000 markers after its first pass, among them 221 M1
-    and about 500 M2 spacing markers, which the first trial's second pass did not change. A third
-    trial wrote the router's marker report after two passes (727 markers): 710 name a net of the
-    clock tree, mostly against VDD or VSS, and 172 of the clock nets named carry the tree's
-    double-spacing rules. The other 17 name other nets, a few of them at the new cells. A fourth
-    trial took the rules off the 95 rule-carrying nets that keep their wires, and M1 and M2 spacing
-    markers after the first pass fell from 221 and 502 to 157 and 375. Taking the rules off every
-    clock net before the ECO's route is the next trial (runs/top-eco-buffers.rst).
-  - With the same case file, `FLOW_EDIT_LEGALISED` makes the buffers' own check (FLW-0031) stop
-    the stage on the small block.
-- The SRAM read address and enable reach the SRAM with 17.6 ps of margin in the flat run, against
-  the 20 ps that the specification asks.
-- `make signoff` from a clean checkout (flow run 16, runs/clean-rebuild.rst) rebuilt both levels
-  to GDS and ran both sign-offs and the project's own checks. It took about nine and a half hours
-  over two attempts (the first was stopped in the top's detailed routing), longer than a working
-  day here. Its top sign-off failed on stale pending rows and on
-  the lost patches, both since answered by run 17.
-- In one CI dry run, on a machine busy with other runs, `signoff`'s mutant check stopped with
-  `prlimit: failed to execute .../mutants/bench0/test=collide.sh: Text file busy`: it ran a bench
-  script that it had just written. The next dry run (commit 067a236, 13 passed, 0 failed, 21 min)
-  passed. The fault lies in the tool, and CI fails whenever it recurs.
-- The partition's power comes from its own bench's workload, 81 ns long.
+- The top's whole verdict on the release commit a2a9e38 is not yet recorded: flow run 23 on
+  c408866 failed only on the two pending rows that a2a9e38 removes.
+- `make budgets` fails. Split at each partition's mean flop clock, 27 port-group budgets miss at SS
+  and 5 at FF, although flat slack is positive on every group. The largest: the top's part of
+  `u_bank3`'s `scan_out*` is 192.8 ps over its 400 ps; the partition's part of every `rq_*` group
+  is 42.5 to 80.1 ps over its 300 ps, on the hold buffers at the partition's inputs; the top's part
+  of `u_bank4`'s `fr_*` misses its 0 ps minimum by 23.9 ps at FF. `make signoff` therefore ends
+  with an error after every other check has run. The tables are in the integration notes, Budgets.
+- The top's worst slew is 319.7 ps against 320 ps at SS, and its worst hold at FF is +1.8 ps: both
+  pass with almost no margin. The ECO stage exchanged 45 drivers for a faster Vt to clear 47 slew
+  misses that only the routed wires showed; it adds no buffer.
+- The ECO stage's buffers (`flow/stages/eco_buffers.tcl`) stay off: the routed build needs none.
+  In the trials on flow run 17 (runs/top-eco-buffers.rst) the router left about 1,000 markers
+  after its first pass, most on clock nets against the supplies.
 - The top passes the mutant bar with no margin, and no stream within the contract reaches any of
   its seven survivors, so no further test can raise the figure. Two need a queue's eighth slot,
   which takes eight unreturned reads of one walker in one bank, and the read order puts at most
@@ -149,7 +108,12 @@ every content stamp of both levels matches the committed files.
   that reaches its bank before its row is written, a write that meets a release of its row, a
   bank 0 left unwritten while W moves on by 128 rows, or a walker out of credits with a free
   reorder-buffer row, and none of these occurs at the top. The specification's section on
-  mutants that survive gives each argument. The same seven survived again on 5e24730.
+  mutants that survive gives each argument. The same seven survived in flow run 23.
+- In one CI dry run, on a machine busy with other runs, `signoff`'s mutant check stopped with
+  `prlimit: failed to execute .../mutants/bench0/test=collide.sh: Text file busy`: it ran a bench
+  script that it had just written. Later dry runs passed. The fault lies in the tool, and CI fails
+  whenever it recurs.
+- The partition's power comes from its own bench's workload, 81 ns long.
 - In the four-state simulation the bank's assertions report X row addresses from queue entries
   that were never written (X-pessimism of the grant's look-ahead select). No control output is
   unknown, and the block passes traffic.
@@ -157,6 +121,8 @@ every content stamp of both levels matches the committed files.
   estimate.
 - With `QUEUE_DEPTH` = 8 and eight reorder-buffer rows, a walker's per-bank credit never decides
   a request; the credits matter only at depths below 8.
+- Each level's SPEF in the hand-off is the one extraction, copied for each corner: the kit's rules
+  serve the slow and the fast corner alike.
 
 ## Using the repository
 
