@@ -405,6 +405,35 @@ against the register chosen on the wires (``u_walker2/u_rob/rows[0][283]_reg``),
 against the one chosen at loading, so hold repair worked on the first figure; global route then
 ended at +40.5 ps setup and +9.2 ps hold against a 10 ps margin.
 
+.. list-table:: Port hold at FF in run 23: global route's port report before its repair, against flat timing of the final databases (ps)
+   :header-rows: 1
+
+   * - Path
+     - Global route, register chosen at loading
+     - Global route, register chosen on the wires
+     - Flat, final
+   * - ``scan_in`` into the first flops
+     - +9.3 (``scan_in[13]``)
+     - -0.0 (``scan_in[13]``)
+     - not reported by group; every endpoint of the top is at +1.8 or more in sign-off
+   * - ``tess_data`` in
+     - +15.4
+     - +6.2
+     - not reported by group
+   * - ``tri*_ready`` in
+     - +22.6 (``tri1_ready``)
+     - +13.3 (``tri1_ready``)
+     - +14.3 (``tri1_ready``)
+   * - ``tess_ready`` and ``tri*`` out
+     - +40.1
+     - +49.4
+     - +40.3 (``tess_ready``)
+
+On the one input group that flat timing reports and that global route's repair left alone,
+``tri*_ready``, the figure on the wires (+13.3 ps) lies 1.0 ps from the final flat figure, and
+the one at loading 8.3 ps above it. The outputs changed with routing and are not comparable in
+the same way.
+
 Hold repair and area
 ^^^^^^^^^^^^^^^^^^^^
 
