@@ -84,6 +84,21 @@ names another run.
 | Scan shift through every chain | every chain | partition 4 of 4 chains; top 16 of 16 (53,297 flops, through the partitions' chains) | `make scan-shift-bank` and `make scan-shift-top` in flow run 23 |
 | Port budgets of the partition SDC against flat timing | each budget met | 27 group budgets missed at SS and 5 at FF, though flat slack is positive on every group: missed | `make budgets` in flow run 23 |
 
+Request to data per bank, in cycles, without contention (limit 9), from `make req-to-data` on
+c408866 in flow run 23: the `latency` run (one job at a time) and the `workload` run. Only
+requests with no other request to their bank in flight until their data returned are counted.
+
+| Bank | Least | Greatest | Mean | Least, workload | Greatest, workload | Mean, workload |
+|---|---|---|---|---|---|---|
+| 0 | 4 | 7 | 5.4 | 4 | 7 | 5.2 |
+| 1 | 4 | 7 | 5.4 | 4 | 7 | 5.3 |
+| 2 | 4 | 7 | 5.4 | 4 | 7 | 5.2 |
+| 3 | 4 | 7 | 5.3 | 4 | 7 | 5.2 |
+| 4 | 4 | 7 | 5.3 | 4 | 7 | 5.2 |
+| 5 | 4 | 7 | 5.3 | 4 | 7 | 5.2 |
+| 6 | 4 | 7 | 5.3 | 4 | 7 | 5.0 |
+| 7 | 4 | 7 | 5.3 | 4 | 7 | 5.2 |
+
 ## Open items and known weaknesses
 
 - The top's whole verdict on the release commit a2a9e38 is not yet recorded: flow run 23 on
