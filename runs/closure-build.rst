@@ -471,3 +471,16 @@ but 27 group budgets miss at SS and 5 at FF. The largest: the top's part of ``u_
 to 80.1 ps over its 300 ps, on the hold buffers at the partition's inputs; the top's part of
 ``u_bank4``'s ``fr_*`` misses its 0 ps minimum by 23.9 ps at FF. The full tables are in the
 integration notes, Budgets; ``signoff/pending`` lists the class.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make handoff handoff-check`` on run 23's final databases (in the same clone, after a2a9e38 was
+pulled; the hand-off's inputs are unchanged by it) wrote, for each level, the GDS, the LEF
+abstract, Liberty at SS, TT and FF (each in an OpenROAD run of its own), the netlist without
+physical cells, SPEF per corner and the ``func`` and ``shift`` SDC; the top's folder also holds
+the partition's netlist and SPEF. The GDS check found the partition's 114 cells in the top's GDS
+as in its own, at 8 placements. ``make handoff-check`` then gave::
+
+    setup and hold arcs of jadraque_tpa_ss.lib against the flat timing at ss, in ps
+    PASS arcs within 2.0% of the flat paths: 761 of 761

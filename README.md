@@ -82,6 +82,7 @@ names another run.
 | Routing and LVS | no marker, no short | none at either level (partition 7 detailed-routing passes, top 8, each ending at 0 violations) | sign-off of both levels in flow run 23 |
 | `make signoff` from a clean checkout | at most 5 hours | 2 h 33 min | flow run 23 |
 | Scan shift through every chain | every chain | partition 4 of 4 chains; top 16 of 16 (53,297 flops, through the partitions' chains) | `make scan-shift-bank` and `make scan-shift-top` in flow run 23 |
+| Hand-off Liberty against flat timing | each input arc within 2% at SS | 761 of 761 setup and hold arcs of the top's SS Liberty | `make handoff-check` on flow run 23 |
 | Port budgets of the partition SDC against flat timing | each budget met | 27 group budgets missed at SS and 5 at FF, though flat slack is positive on every group: missed | `make budgets` in flow run 23 |
 
 Request to data per bank, in cycles, without contention (limit 9), from `make req-to-data` on
