@@ -277,8 +277,9 @@ Flow run 23 is a clean build of both levels (runs/closure-build.rst, Clean build
 gives ``SIGNOFF PASS`` (27 passed). Its top met every figure that sign-off judges: setup +20.6 ps
 at SS, hold +1.8 ps at FF (+20.5 ps at SS), no slew, capacitance or fanout miss, routing, LVS and
 DRC passed. Its verdict was ``SIGNOFF FAIL`` only because two rows of the sign-off folder's list
-of open items named misses that no longer occur, and commit a2a9e38 removes them. The following
-stay open.
+of open items named misses that no longer occur, and commit a2a9e38 removes them. Flow run 24,
+the clean build of a2a9e38, gives ``SIGNOFF PASS`` at both levels (28 passed at the top). The
+following stay open.
 
 * The partition SDC's port budgets, split at each partition's mean flop clock, miss on 27 groups
   at SS and 5 at FF, although flat slack is positive on every group (Budgets, above). The

@@ -484,3 +484,20 @@ as in its own, at 8 placements. ``make handoff-check`` then gave::
 
     setup and hold arcs of jadraque_tpa_ss.lib against the flat timing at ss, in ps
     PASS arcs within 2.0% of the flat paths: 761 of 761
+
+Release build (flow run 24)
+---------------------------
+
+Flow run 24 is ``make -j2 -k signoff`` in a fresh clone of a2a9e38 with an empty ``build/``, 13
+threads a level, from 20:12 to 22:52 (2 h 39 min; the hand-off views and a CI dry run ran beside
+it for its first 40 minutes). Its stages gave the same router counts (partition 8,986 to 0 in 7
+passes, top 21,062 to 0 in 8) and the same sign-off figures as run 23 (top setup +20.6 ps, hold
++1.8 ps, 92.8 mW). Its verdicts::
+
+    SIGNOFF PASS tpa_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jadraque_tpa: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Four-state, request to data (2.880 triangles per cycle), layout metrics, scan shift (partition 5
+passed, top 17 passed), insertion delay and flat timing passed; ``make budgets`` failed on the same
+27 group budgets at SS and 5 at FF as run 23, so ``make signoff`` ended with an error after every
+other check had run. ``runs/signoff.csv`` holds the top's figures of this run.

@@ -302,3 +302,6 @@ Run 20 is ``make -j2 -k signoff`` in a fresh clone of 4932c96, stopped in the to
 routing; run 21 is ``make signoff-bank`` in a fresh clone of facadc2, which adds the partition's
 fanout bound and ECO stage (runs/closure-build.rst). Run 22 is ``make -j2 -k signoff`` in a fresh clone
 of 5db3135 (router layers); its partition signed off, its top had not ended at the record.
+Run 23 is ``make -j2 -k signoff`` in a fresh clone of c408866: both levels routed and checked in
+2 h 33 min, the top failing only on stale pending rows. Run 24 is the same in a fresh clone of
+a2a9e38, the release commit: ``SIGNOFF PASS`` at both levels in 2 h 39 min (runs/closure-build.rst).

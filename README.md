@@ -10,14 +10,12 @@ crossbar and the clock trunk.
 
 ![routed top](runs/jadraque_tpa_routed.png)
 
-Flow run 23, `make signoff` from a clean checkout of c408866 with an empty `build/`, built both
-levels to GDS, signed both off and ran the project's own checks in 2 h 33 min
-(runs/closure-build.rst, Clean build). The partition gave `SIGNOFF PASS` (27 passed). The top met
-every figure that `signoff` judges (setup +20.6 ps at SS, hold +1.8 ps at FF, no slew miss, zero
-routing violations, DRC and LVS passed), but its verdict was `SIGNOFF FAIL` on two rows of
-`signoff/pending` that named misses which no longer occur. Commit a2a9e38 removes those rows, and
-`signoff --only slack,electrical` on run 23's databases with it passes both checks. Flow run 24
-is the clean build of a2a9e38.
+Both levels are signed off. Flow run 24, `make signoff` from a clean checkout of a2a9e38 with an
+empty `build/`, built both levels to GDS, gave `SIGNOFF PASS` at both and ran the project's own
+checks in 2 h 39 min (runs/closure-build.rst, Clean build and Release build). Of those checks only the port-budget
+check fails (open items). Flow run 23, the same build of c408866, gave the same figures; its top
+failed only on two rows of `signoff/pending` that named misses which no longer occur, and
+a2a9e38 removes them.
 
 The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
 Later RTL changes need a reason from a report, a review or a failing test. One was made and taken
@@ -33,17 +31,17 @@ passes 24 of 24 tests on the top (top sign-off runs 3 and 4).
 
 ## Release 1.0
 
-Release 1.0 is commit a2a9e38: the RTL of 443e57a (frozen), the flow of 5db3135, and
-`signoff/pending` without the top's slack and slew rows. Its figures come from flow run 23, whose
-sources differ from it only in `signoff/pending`.
+Release 1.0 is commit a2a9e38: the RTL of 443e57a (frozen) and the flow of 5db3135. Its clean
+build is flow run 24.
 
 | Level | Verdict | Run |
 |---|---|---|
-| `tpa_bank` | `SIGNOFF PASS`, 27 passed | partition sign-off in flow run 23 (c408866) |
-| `jadraque_tpa` | `SIGNOFF FAIL` on c408866, on the two stale pending rows only; `slack` and `electrical` pass with a2a9e38's rows | top sign-off in flow run 23; `signoff --only slack,electrical` on its databases |
+| `tpa_bank` | `SIGNOFF PASS`, 27 passed | partition sign-off in flow run 24 |
+| `jadraque_tpa` | `SIGNOFF PASS`, 28 passed | top sign-off in flow run 24 |
 
-The whole top verdict on a2a9e38 awaits flow run 24. The project's budget check (`make budgets`)
-fails, as listed under open items.
+The project's budget check (`make budgets`) fails, as listed under open items. The figures below
+are from flow run 23, whose sources differ from a2a9e38 only in `signoff/pending`; flow run 24
+repeated them (runs/closure-build.rst).
 
 ## Targets and results
 
@@ -80,13 +78,13 @@ names another run.
 | Block power on the top bench workload | | 92.8 mW (each partition at 8.86 mW from its own run) | top sign-off in flow run 23 |
 | DRC | no class of error beyond a stock block's | none at either level; partition 18,507 markers in 14 rules that stock blocks break too, top 79,978 in 19 such rules (on 140 of 700 windows) | sign-off of both levels in flow run 23 |
 | Routing and LVS | no marker, no short | none at either level (partition 7 detailed-routing passes, top 8, each ending at 0 violations) | sign-off of both levels in flow run 23 |
-| `make signoff` from a clean checkout | at most 5 hours | 2 h 33 min | flow run 23 |
+| `make signoff` from a clean checkout | at most 5 hours | 2 h 33 min (run 23), 2 h 39 min (run 24) | flow runs 23 and 24 |
 | Scan shift through every chain | every chain | partition 4 of 4 chains; top 16 of 16 (53,297 flops, through the partitions' chains) | `make scan-shift-bank` and `make scan-shift-top` in flow run 23 |
 | Hand-off Liberty against flat timing | each input arc within 2% at SS | 761 of 761 setup and hold arcs of the top's SS Liberty | `make handoff-check` on flow run 23 |
 | Port budgets of the partition SDC against flat timing | each budget met | 27 group budgets missed at SS and 5 at FF, though flat slack is positive on every group: missed | `make budgets` in flow run 23 |
 
 Request to data per bank, in cycles, without contention (limit 9), from `make req-to-data` on
-c408866 in flow run 23: the `latency` run (one job at a time) and the `workload` run. Only
+c408866 in flow run 23 and on the release commit a2a9e38 in flow run 24, which gave the same lines: the `latency` run (one job at a time) and the `workload` run. Only
 requests with no other request to their bank in flight until their data returned are counted.
 
 | Bank | Least | Greatest | Mean | Least, workload | Greatest, workload | Mean, workload |
@@ -102,8 +100,6 @@ requests with no other request to their bank in flight until their data returned
 
 ## Open items and known weaknesses
 
-- The top's whole verdict on the release commit a2a9e38 is not yet recorded: flow run 23 on
-  c408866 failed only on the two pending rows that a2a9e38 removes.
 - `make budgets` fails. Split at each partition's mean flop clock, 27 port-group budgets miss at SS
   and 5 at FF, although flat slack is positive on every group. The largest: the top's part of
   `u_bank3`'s `scan_out*` is 192.8 ps over its 400 ps; the partition's part of every `rq_*` group
