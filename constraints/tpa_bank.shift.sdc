@@ -17,26 +17,36 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
+# as in the func mode, whose constraints give the reasons.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
-set_load 5 [all_outputs]
+set_load 30 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# port budgets
+# Each budget is the top's share of the 10 ns shift cycle, counted from the mean clock arrival at
+# the partition's registers, as the specification derives it in its section Partition port
+# budgets. The scan ports' share includes the block's own 4 ns at its scan ports and the wire
+# across the band; the other ports carry no data while shifting and keep 40% of the cycle. The
+# minimum delays are those of the func mode, since hold does not scale with the period.
+
 # reset and scan
-set_input_delay {*}$outside -max 4000 [get_ports {rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_input_delay {*}$outside -max 4000 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 4500 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 4500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # row writes and free-row pointer
 set_input_delay {*}$outside -max 4000 [get_ports wr_*]
 set_input_delay {*}$outside -min 0 [get_ports wr_*]
 set_output_delay {*}$outside -max 4000 [get_ports fr_*]
-set_output_delay {*}$outside -min 0 [get_ports fr_*]
+set_output_delay {*}$outside -min -50 [get_ports fr_*]
 
 # walker requests and returns
 set_input_delay {*}$outside -max 4000 [get_ports {rq_* rt_turn*}]
 set_input_delay {*}$outside -min 0 [get_ports {rq_* rt_turn*}]
 set_output_delay {*}$outside -max 4000 [get_ports {rt_valid rt_walker* rt_tag* rt_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {rt_valid rt_walker* rt_tag* rt_data*}]
+set_output_delay {*}$outside -min -10 [get_ports {rt_valid rt_walker* rt_tag* rt_data*}]

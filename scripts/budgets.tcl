@@ -36,7 +36,7 @@ foreach line $lines {
   } elseif {[regexp {^set_clock_uncertainty\s+-(setup|hold)\s+([0-9.]+)\s} $line -> which value]} {
     dict set uncertainty $which $value
   } elseif {[regexp {^set_(input|output)_delay\s} $line]} {
-    if {![regexp {^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+([0-9.]+)\s+\[get_ports\s+(\{[^\}]*\}|\S+)\]$} \
+    if {![regexp {^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(-?[0-9.]+)\s+\[get_ports\s+(\{[^\}]*\}|\S+)\]$} \
           $line -> direction bound value ports]} {
       stop "cannot read the budget in: $line"
     }
@@ -63,49 +63,6 @@ dict for {ports budget} $budgets {
 # damage for the negative test
 if {[info exists ::env(EDIT)]} {
   source $::env(EDIT)
-}
-
-# reference arrival of each partition
-# the partition's delays count from its registers' mean clock arrival (at_mean_arrival), so
-# here they count from the mean over the copy's flops. As in the partition's own checks, the
-# late mean serves a setup launch and a hold capture, and the early mean the other two. SRAMs
-# and clock gates are left out, as at_mean_arrival leaves them.
-proc clock_arrival {pin which} {
-  set arrival [get_property $pin arrival_${which}_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
-    return ""
-  }
-  return $arrival
-}
-
-set late {}
-set early {}
-foreach pin [sta::all_registers -clock_pins] {
-  set name [get_full_name $pin]
-  set bank [lindex [split $name /] 0]
-  if {$bank ni $banks} {
-    continue
-  }
-  set cell [get_property [$pin instance] ref_name]
-  if {$cell eq "fakeregfile_128x64" || [string match ICG* $cell]} {
-    continue
-  }
-  set max [clock_arrival $pin max]
-  set min [clock_arrival $pin min]
-  if {$max eq "" || $min eq ""} {
-    stop "no clock arrival at $name"
-  }
-  dict lappend late $bank $max
-  dict lappend early $bank $min
-}
-set references {}
-foreach bank $banks {
-  if {![dict exists $late $bank]} {
-    stop "no flops found in $bank"
-  }
-  foreach key {max min} times [list [dict get $late $bank] [dict get $early $bank]] {
-    dict set references $bank $key [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
 }
 
 # pins where the budget is split
@@ -154,6 +111,76 @@ proc split_pins {pin direction} {
     return {}
   }
   return [loads_below $net $pin]
+}
+
+# reference arrival of each partition
+# the partition's delays count from its registers' mean clock arrival (at_mean_arrival), so
+# here they count from the mean over the copy's flops. As in the partition's own checks, the
+# late mean serves a setup launch and a hold capture, and the early mean the other two. SRAMs
+# and clock gates are left out, as at_mean_arrival leaves them.
+# The partition's own timing starts its clock at its clock pin and cannot see the top's trunk,
+# whose on-chip variation the top's own timing charges to the top, since its view times every
+# port against the clock pin's late arrival for one check and its early one for the other. So
+# each mean is taken inside the partition, from the clock pin, and the clock pin's arrival is
+# added on the other side: the late mean inside from the early pin, and the early mean inside
+# from the late pin.
+proc clock_arrival {pin which} {
+  set arrival [get_property $pin arrival_${which}_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    return ""
+  }
+  return $arrival
+}
+
+set late {}
+set early {}
+foreach pin [sta::all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set bank [lindex [split $name /] 0]
+  if {$bank ni $banks} {
+    continue
+  }
+  set cell [get_property [$pin instance] ref_name]
+  if {$cell eq "fakeregfile_128x64" || [string match ICG* $cell]} {
+    continue
+  }
+  set max [clock_arrival $pin max]
+  set min [clock_arrival $pin min]
+  if {$max eq "" || $min eq ""} {
+    stop "no clock arrival at $name"
+  }
+  dict lappend late $bank $max
+  dict lappend early $bank $min
+}
+set references {}
+set clock_pins {}
+foreach bank $banks {
+  if {![dict exists $late $bank]} {
+    stop "no flops found in $bank"
+  }
+  # the clock pin is hierarchical and has no arrival of its own, so it is read at the first
+  # cells that its net reaches inside the partition, a wire of a few um from it.
+  set pin_late {}
+  set pin_early {}
+  foreach load [split_pins [get_pins $bank/clk] input] {
+    set max [clock_arrival $load max]
+    set min [clock_arrival $load min]
+    if {$max eq "" || $min eq ""} {
+      stop "no clock arrival at [get_full_name $load]"
+    }
+    lappend pin_late $max
+    lappend pin_early $min
+  }
+  if {![llength $pin_late]} {
+    stop "the clock pin of $bank reaches no cell"
+  }
+  set pin_late [expr {[tcl::mathop::+ {*}$pin_late] / [llength $pin_late]}]
+  set pin_early [expr {[tcl::mathop::+ {*}$pin_early] / [llength $pin_early]}]
+  dict set clock_pins $bank [list $pin_late $pin_early]
+  set mean_late [expr {[tcl::mathop::+ {*}[dict get $late $bank]] / [llength [dict get $late $bank]]}]
+  set mean_early [expr {[tcl::mathop::+ {*}[dict get $early $bank]] / [llength [dict get $early $bank]]}]
+  dict set references $bank max [expr {$mean_late - $pin_late + $pin_early}]
+  dict set references $bank min [expr {$mean_early - $pin_early + $pin_late}]
 }
 
 proc property_value {pin property} {
@@ -290,8 +317,10 @@ if {[llength $held]} {
 if {[llength $unloaded]} {
   say "note: [llength $unloaded] partition pins whose net reaches no load: [lrange $unloaded 0 9][expr {[llength $unloaded] > 10 ? " ..." : ""}]"
 }
-say "budgets at $corner, $check in func, split at each partition's mean flop clock, late and early in ps:"
+say "budgets at $corner, $check in func, split at each partition's mean flop clock inside it with the clock pin's arrival of the other side, late and early in ps:"
 say [join [lmap bank $banks {format "%s %.1f %.1f" $bank {*}[dict values [dict get $references $bank]]}] ", "]
+say "clock pin arrival, late and early in ps:"
+say [join [lmap bank $banks {format "%s %.1f %.1f" $bank {*}[dict get $clock_pins $bank]}] ", "]
 say ""
 
 set header [format "%-38s %-6s %5s %5s" group dir top part]

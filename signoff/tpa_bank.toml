@@ -24,30 +24,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at placement and stitched by location after it"
 
-# port budgets: every port is registered inside, so the top keeps most of the cycle
+# port budgets, as the specification derives them (section Partition port budgets): the top's
+# share of the cycle for each group, counted from the mean clock arrival at the partition's
+# registers. "*" holds the least of them, and each named group raises it to its own.
 [[timing.port]]
-name = "scan_*"
+name = "*"
 modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 30.0
+
+[[timing.port]]
+name = "wr_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "rq_*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "rt_turn*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "rt_*"
 modes = ["func"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.76]
 
 [[timing.port]]
-name = "*"
+name = "scan_out*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "*"
@@ -55,4 +71,10 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
+load_ff = 30.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]

@@ -67,6 +67,19 @@ proc time_ports_on_wires {} {
   }
 }
 
+# the options of repair_design at a stage (place, cts or grt): the block's slew and capacitance
+# margins in percent of the limits, from its settings; a margin of zero passes no option.
+proc design_margins {stage} {
+  set options {}
+  foreach kind {slew cap} {
+    set margin [set ::${stage}_${kind}_margin]
+    if {$margin > 0} {
+      lappend options -${kind}_margin $margin
+    }
+  }
+  return $options
+}
+
 proc save_stage {stage} {
   global build_dir
   global_connect

@@ -45,6 +45,16 @@ set grt_setup_margin 40
 set grt_slew_margin 20
 set grt_cap_margin 20
 
+# margins of the electrical repair at placement and after the clock tree
+# with a margin at global route alone, the routed top still reached 319.7 ps of slew against
+# 320 ps at FF, and only after the ECO stage had exchanged 45 drivers for faster ones (flow run
+# 23). Placement and the clock tree's stage repair to the same 20% below the limits, so that the
+# nets that later stages leave alone are already under them with room.
+set place_slew_margin 20
+set place_cap_margin 20
+set cts_slew_margin 20
+set cts_cap_margin 20
+
 # port groups whose paths the global-route stage reports before and after the SDC is read again
 set port_groups {scan_in {scan_in*} tess {tess_*} tri {tri*}}
 

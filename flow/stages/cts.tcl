@@ -14,6 +14,9 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 time_ports_on_wires
 
+# electrical repair on the data nets, with the margins of the block's settings
+repair_design {*}[design_margins cts]
+
 # setup repair
 repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
 

@@ -47,6 +47,26 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_2_eco_routed_electrical.rpt
 report_stage 5_2_eco_routed
 
+# worst slew and slacks, written before and after the repair for the run record
+proc eco_figures {when} {
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  set text [sta::redirect_string_end]
+  set slew ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit value slack]} {
+      set slew [format "%.1f ps against %.1f ps at %s" $value $limit $pin]
+      break
+    }
+  }
+  if {$slew eq ""} {
+    utl::error FLW 31 "no worst slew in report_check_types -max_slew"
+  }
+  puts [format "eco: %s the repair, worst slew %s, setup %.1f ps, hold %.1f ps" $when $slew \
+    [worst_slack -max] [worst_slack -min]]
+}
+eco_figures before
+
 # outline of every instance before the repair
 proc outlines {} {
   set result [dict create]
@@ -295,4 +315,5 @@ report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock
   > $report_dir/5_2_eco_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_2_eco_electrical.rpt
 report_stage 5_2_eco
+eco_figures after
 save_stage 5_2_eco

@@ -26,7 +26,7 @@ set_dont_use $dont_use_cells
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design {*}[design_margins place]
 
 # legalization
 detailed_placement

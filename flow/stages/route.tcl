@@ -63,14 +63,7 @@ if {$::env(FLOW_STEP) eq "global"} {
   puts [exec cat $build_dir/reports/5_1_global_route_ports.rpt]
 
   global_route -start_incremental
-  set design_margins {}
-  if {$grt_slew_margin > 0} {
-    lappend design_margins -slew_margin $grt_slew_margin
-  }
-  if {$grt_cap_margin > 0} {
-    lappend design_margins -cap_margin $grt_cap_margin
-  }
-  repair_design {*}$design_margins
+  repair_design {*}[design_margins grt]
   repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $repair_utilization
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   repair_timing -hold -hold_margin 10 -max_utilization $repair_utilization

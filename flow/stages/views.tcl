@@ -47,3 +47,50 @@ if {$::env(FLOW_SOURCE) eq "6_final"} {
 time_ports_on_wires
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corners -cell_name $design $view_dir/${design}_$corners.lib
+
+# limits at the pins
+# the partition is closed for inputs no slower than its setting view_input_slew and for outputs
+# loaded with no more than its SDC's set_load, so the view states both as the pins'
+# max_transition and max_capacitance, and the top's repair and sign-off hold its nets to them.
+# Without them the top drove the partition's inputs at up to 656 ps at placement against the
+# kit's 320 ps, which no check saw. A constraint line that cannot be read stops the view.
+if {![info exists view_input_slew]} {
+  utl::error FLW 10 "the block's settings give no view_input_slew"
+}
+set input_slew $view_input_slew
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+if {![regexp -line {^set_load ([0-9.]+) \[all_outputs\]$} $sdc_text -> output_load]} {
+  utl::error FLW 11 "$sdc_file gives no set_load for \[all_outputs\]"
+}
+set view_file $view_dir/${design}_$corners.lib
+set channel [open $view_file]
+set lines [split [read $channel] "\n"]
+close $channel
+set written {}
+set pin ""
+set limited 0
+foreach line $lines {
+  if {[regexp {^\s*pin\("?([^"\)]+)"?\)} $line -> name]} {
+    set pin $name
+  }
+  lappend written $line
+  if {[regexp {^(\s*)direction : (input|output);$} $line -> indent direction]} {
+    if {$direction eq "input" && $pin ne "clk"} {
+      lappend written "${indent}max_transition : $input_slew;"
+      incr limited
+    } elseif {$direction eq "output"} {
+      lappend written "${indent}max_capacitance : $output_load;"
+      incr limited
+    }
+  }
+}
+if {$limited == 0} {
+  utl::error FLW 12 "no pin of $view_file was given a limit"
+}
+set channel [open $view_file.tmp w]
+puts -nonewline $channel [join $written "\n"]
+close $channel
+file rename -force $view_file.tmp $view_file
+puts "view: $limited pins limited, inputs to $input_slew ps and outputs to $output_load fF"

@@ -36,8 +36,17 @@ set route_iterations 8
 # the partition's routed timing came out within a few ps of the estimate, and setup is repaired
 # 5 ps above zero to cover that.
 set grt_setup_margin 5
-set grt_slew_margin 0
-set grt_cap_margin 0
+
+# margins of the electrical repair at placement, after the clock tree and at global route
+# on the routed wires of run 20 the partition missed slew by up to 7.7 ps on 10 pins at FF, which
+# the ECO stage mended by exchanging drivers. Repair at every stage aims 10% below the slew and
+# capacitance limits, so that the routed wires land under them without that exchange.
+set place_slew_margin 10
+set place_cap_margin 10
+set cts_slew_margin 10
+set cts_cap_margin 10
+set grt_slew_margin 10
+set grt_cap_margin 10
 # ECO
 # on the extracted wires of the clean build (run 20), the partition missed setup by 3.6 ps on the
 # grant loop and slew by up to 7.7 ps on 10 pins at FF. Both are mended by exchanging cells for
@@ -46,6 +55,14 @@ set eco_setup_margin 10
 set eco_slvt_share 20
 
 set pin_layer M4
+
+# slew at the inputs
+# the top drives every input through its own wire, and the view limits the slew there to this
+# figure (max_transition, in ps), which the top's repair and sign-off then hold it to: 20 ps
+# under the kit's 320 ps, which leaves room for the wire from the pin to its first cell. The
+# inside share of each input budget covers the first cell's delay at this slew (specification,
+# Partition port budgets).
+set view_input_slew 300
 
 # SRAM inputs
 # the flat timing asks 20 ps of setup margin at the SRAM's read address and enable and at its
