@@ -196,11 +196,15 @@ The delays count from the mean clock arrival at the port registers. ``rst_n`` is
 cycle into the reset synchronizer, whose removal is not checked.
 
 Inside the block, each partition port group has a budget in the partition's ``func`` constraints,
-as given in the specification's table Partition port budgets. ``make budgets`` splits every
-flat path through a partition pin at the budget's time, counted from the mean clock arrival of
-that partition's flops, so that the margins in the top's share and in the partition's share add
-up to the flat slack. The net that crosses the pin counts with the side that drives it. A group
-misses its budget when either share has a negative margin. The following tables are generated.
+as the specification derives it in its section Partition port budgets. ``make budgets`` splits
+every flat path through a partition pin at the budget's time, counted from the partition's mean
+flop clock inside it plus its clock pin's arrival on the other side, so that the trunk's on-chip
+variation counts with the top, as the top's own timing against the view counts it. The margins in
+the top's share and in the partition's share add up to the flat slack. The net that crosses the
+pin counts with the side that drives it. A group misses its budget when either share has a
+negative margin. The partition's view limits the slew at its inputs to 300 ps and the load on its
+outputs to 30 fF, and the top's repair and sign-off hold its nets to both. The following tables
+are generated.
 
 .. include:: integration_figures.rst
    :start-after: .. begin budgets

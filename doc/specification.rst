@@ -529,53 +529,151 @@ Derivation of sizes and margins
 Partition port budgets
 ----------------------
 
-Every partition port is registered inside the partition, so the inside's share of each path is
-small and the top keeps most of the cycle. The budgets are given below, as input and output
-delays in the partition's ``func`` constraints, and are checked against flat timing with extracted
-parasitics across both levels.
+Every partition port is registered inside the partition. A port budget splits each path that
+crosses a partition pin into the top's share and the partition's share of the cycle. The input
+and output delays of the partition's constraints are the top's share, counted from the mean clock
+arrival at the partition's registers; the rest of the cycle, less the clock uncertainty, is the
+partition's. Both levels must close their own part within their share, so that either can change
+without breaking the other. ``make budgets`` checks the split against flat timing across both
+routed levels, at SS for setup and at FF for hold, on all eight instances.
 
-.. list-table:: Partition port budgets in the func mode
+How the split is measured
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The net that crosses a partition pin belongs to the side that drives it, so the split lies at
+  the first cells past the pin: inside the partition for an input, in the top for an output.
+* The reference is the partition's mean register clock, measured inside the partition from its
+  clock pin, plus the clock pin's own arrival taken on the other side: late mean inside from the
+  early pin, early mean inside from the late pin. The partition's own timing starts its clock at
+  its pin and cannot see the top's trunk. The top's own timing against the partition's view
+  times every port against the clock pin's late arrival for one check and its early arrival for
+  the other, so the trunk's on-chip variation is the top's. In flow run 23 it came to 22 to 24 ps
+  at SS and 16 to 18 ps at FF at the eight clock pins.
+* At the pins the top meets two limits, which the partition's view states and the top's repair
+  and sign-off hold it to: at most 300 ps of slew at an input (``max_transition``, 20 ps under
+  the kit's 320 ps) and at most 30 fF on an output (``max_capacitance``). The partition's
+  constraints load every output with 30 fF. Sign-off requires a driving cell on every input, so
+  the partition's own timing takes its inputs from a BUFx4 with a sharp edge. The first cell's
+  extra delay at 300 ps is therefore part of the inside margin below: the input hold buffer
+  (HB4xp67) takes 153.5 ps at a 300 ps slew against 83.8 ps at 13 ps.
+
+Parts of a crossing at SS
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Clocks: the top's registers are balanced to the partitions' within -50 to +45 ps (section
+  Clock). The partition's port registers hang on its ungated register branch, up to about
+  35 ps early of its mean. The late-to-early spread inside a partition is 5% of about 250 ps
+  each way, about 25 ps.
+* Registers: clock to output 67 to 76 ps, setup 19 to 24 ps. The clock gates of the walkers'
+  reorder buffers have an enable setup of up to 80 ps at a slow enable.
+* Wire: the band is 50 um wide, and a partition's pins lie up to about 150 um from the walkers
+  and the distributor at its middle. Unbuffered nets that long took 72 to 161 ps of wire delay
+  in flow run 23 and reached the partitions at up to 505 ps of slew, before the pin limits
+  existed.
+* Uncertainty: 30 ps for setup and 10 ps for hold, in the partition's share.
+
+Budgets in the func mode
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each share is the worst instance's part of the path plus a margin. The measured parts are those
+of the routed levels of flow run 23, split as above. The margin left on each side is listed with
+it.
+
+.. list-table:: Partition port budgets in the func mode (ps)
    :header-rows: 1
-   :widths: 28 10 18 18 26
+   :widths: 20 7 27 10 26 10
 
    * - Port group
-     - Direction
-     - Outside (top)
-     - Inside (partition)
-     - Top path that uses the outside share
+     - Dir
+     - Top's part (worst instance, run 23)
+     - Top share
+     - Partition's part (worst instance, run 23)
+     - Inside share
    * - ``rq_valid``, ``rq_row``, ``rq_tag``
      - in
-     - 700 ps
-     - 300 ps
-     - Walker request register, bank decode and the buffered spine to the farthest bank
-       (about 360 ps at SS)
-   * - ``rt_valid``, ``rt_walker``, ``rt_tag``, ``rt_data``
-     - out
-     - 700 ps
-     - 300 ps
-     - 150 to 200 um of wire, the 4:1 return multiplexer and the reorder buffer's enables
-       (about 400 ps), the tightest crossing
-   * - ``wr_valid``, ``wr_row``, ``wr_count``, ``wr_data``, ``rt_turn``, ``rst_n``
+     - walker request register, crossbar decode, wire to the farthest bank: 499 (``u_bank3``)
+     - 600 (+101)
+     - input hold buffer, input buffer, request register: 357 at a 505 ps slew, about 320 at
+       300 ps
+     - 400 (+43 at 505 ps)
+   * - ``wr_valid``, ``wr_row``, ``wr_count``, ``wr_data``
      - in
-     - 600 ps
-     - 400 ps
-     - From the last write station, the turn counter or the reset register (about 230 ps)
+     - last write station and the wire to the farthest bank: 387 (``u_bank7``)
+     - 550 (+164)
+     - two input hold buffers, input buffer, write register: 411 at a 494 ps slew
+     - 450 (+39)
+   * - ``rt_turn``, ``rst_n``
+     - in
+     - turn counter or reset register and the wire: 438 and 357
+     - 600 (+162, +243)
+     - input hold buffer and the register: 342 and 363
+     - 400 (+58, +37)
+   * - ``scan_en``, ``scan_in``
+     - in
+     - the block's own 400 ps at its scan ports and the band's wire: 396 (``u_bank3``)
+     - 450 (+54)
+     - hold buffers and the scan register: 307
+     - 550 (+243)
    * - ``fr_ptr``, ``fr_live``
      - out
-     - 600 ps
-     - 400 ps
-     - Up to about 300 um to the distributor, which registers ``fr_`` on arrival
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, out
-     - 400 ps
-     - 600 ps
-     - 40% of the period, as at the block's scan ports
+     - up to about 300 um of wire to the distributor and its register: 245 (``u_bank7``)
+     - 550 (+305)
+     - free-row register, output buffer and the net to the top's first cell: 371
+     - 450 (+79)
+   * - ``rt_valid``, ``rt_walker``, ``rt_tag``, ``rt_data``
+     - out
+     - 4:1 return multiplexer, reorder buffer and its clock gates' enables: 766 (``u_bank7``)
+     - 760 (-6)
+     - return register, output buffer and the net to the crossbar: 308 (``u_bank2``)
+     - 240 (-68)
+   * - ``scan_out``
+     - out
+     - the block's own 400 ps at its scan ports and the band's wire: 616 (``u_bank3``)
+     - 650 (+34)
+     - last scan register and its output buffer: 291
+     - 350 (+59)
 
-Minimum delays are zero. Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF. In
-the ``shift`` mode every port has 40% of the 10 ns period outside. The inside share covers a port
-register's clock-to-output or setup time, one port buffer and a short wire, with some room for
-the partition's clock arrival against the mean. These budgets are stated in the partition's
-sign-off configuration and are to be checked against flat timing once both levels are routed.
+The return crossing does not fit: on the run 23 layout the worst top part (766 ps) and the worst
+partition part (308 ps) add up to more than the cycle, on different pins. Its budget gives the
+top what its return paths need and the partition 240 ps. The partition's part falls once its
+output buffers drive the 30 fF that its constraints now give it, and once the top buffers the
+nets over the 30 fF limit near the pin; whether it falls far enough is measured on the next
+routed build, and the group stays open until it does.
+
+Minimum delays
+^^^^^^^^^^^^^^
+
+Minimum delays are zero, with two exceptions. A negative one is a time that the partition
+guarantees after its mean clock before an output changes.
+
+* ``fr_*``: -50 ps. The distributor's free-row registers sit late in the balance window (their
+  clock at 289 ps at FF against the partitions' 250 ps). With a zero minimum the top's part of
+  the hold missed by up to 40.5 ps at FF (``u_bank4``), while the partition's part had 29 ps to
+  spare. The partition holds its free-row outputs 60 ps past its mean clock (50 ps and the
+  10 ps of hold uncertainty). Its own hold repair adds the delay where a register and its
+  output buffer are faster.
+* ``rt_*``: -10 ps. The top's part of the return hold had 0.5 ps at FF with a zero minimum
+  (``u_bank4``) and the partition's 21 ps.
+
+Shift mode
+^^^^^^^^^^
+
+Scan shift runs at 10 ns. The scan ports' top share is the block's own 40% (4 ns) at its scan
+ports plus the band's wire, which took 216 ps over the block's share in the func mode, and a
+margin: 4.5 ns. Inside, 5.5 ns holds a register, two hold buffers and the uncertainty many times
+over. The other ports carry no data while shifting and keep 40% of the cycle. The minimum delays
+are those of the func mode, since hold does not scale with the period. ``make budgets`` splits
+the func mode only. The shift budgets are judged by the partition's sign-off, and the paths
+through them by the flat timing in the shift mode.
+
+Scan ports in the func mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the func mode the scan ports carry no data, but their paths are timed all the same:
+``scan_out`` is driven by a functional register, and the kit's scan flops check their scan input
+whatever the scan enable. They are budgeted like any other port, as above, and none of them is a
+false path. The top's share includes the block's own 400 ps at its scan ports, so that the top
+keeps the chain's wire across the band short enough for the block's port budget.
 
 Sizes after the first synthesis
 -------------------------------

@@ -98,6 +98,16 @@ requests with no other request to their bank in flight until their data returned
 | 6 | 4 | 7 | 5.3 | 4 | 7 | 5.0 |
 | 7 | 4 | 7 | 5.3 | 4 | 7 | 5.2 |
 
+This table and the top bench's `FIGURE req_to_data_max_cycles` count different spans, so they
+can be checked against each other. The table counts each request alone, from the edge at which
+the walker's request register loads to the edge at which its data loads the reorder buffer (the
+specification's section Latency: 4 to 7). The bench's figure (8 in `runs/signoff.csv`) is measured
+through the ports only, for a job's first two reads: from the edge at which the first (outer)
+request loads, A + 3, to the edge at which the later of the two reads has loaded the reorder
+buffer, T - 2, that is T - A - 5 (interface specification, Latency contract). The second (inner)
+request loads one edge after the first, so the figure is the inner read's latency plus that one
+cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held to 9.
+
 ## Open items and known weaknesses
 
 - `make budgets` fails. Split at each partition's mean flop clock, 27 port-group budgets miss at SS
