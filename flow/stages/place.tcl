@@ -7,8 +7,27 @@ if {$::env(FLOW_STEP) eq "global"} {
   swap_scan_flops scan_en
   connect_clock_gate_enables scan_en
 
+  # output ports
+  # timing-driven placement repairs on its own. Where it buffered the net of an output port that
+  # also feeds cells inside, the port was moved to a new net and the cells kept the port's name,
+  # so that the written netlist drove fr_ptr[1] twice and the scan trace stopped on it (a trial
+  # of the partition with 30 fF on its outputs). The output nets are therefore left alone here,
+  # until buffer_ports gives every output a buffer of its own after global placement.
+  set output_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL"} {
+      lappend output_nets [$bterm getNet]
+    }
+  }
+  foreach net $output_nets {
+    $net setDoNotTouch 1
+  }
+
   # global placement
   global_placement -timing_driven {*}$place_options -density $place_density
+  foreach net $output_nets {
+    $net setDoNotTouch 0
+  }
 
   # scan chains
   stitch_scan_chains scan_in scan_out $scan_chains
