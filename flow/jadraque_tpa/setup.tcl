@@ -40,10 +40,13 @@ set route_iterations 7
 # the routed wires across the band cost the crossbar's return paths about 60 ps against the
 # global-route estimate (-58.3 ps at SS after routing, +0.0 ps estimated), and their slews reached
 # 438 ps against the 320 ps limit (403 pins over it at SS). The repair at global route therefore
-# aims 40 ps above zero slack and 20% below the slew and capacitance limits.
+# aims 40 ps above zero slack. Its slew and capacitance margins were 20% until flow run 25, in which
+# the routed wires came out up to 33% above the estimate: two partition output nets reached
+# 32.06 and 31.31 fF against the views' 30 fF, which the ECO stage cannot mend, and two walker
+# pins 326.7 ps against 320 ps. The repair therefore aims 35% below both limits.
 set grt_setup_margin 40
-set grt_slew_margin 20
-set grt_cap_margin 20
+set grt_slew_margin 35
+set grt_cap_margin 35
 
 # margins of the electrical repair at placement and after the clock tree
 # with a margin at global route alone, the routed top still reached 319.7 ps of slew against
