@@ -22,11 +22,18 @@ set_case_analysis 0 [get_ports scan_en]
 # to 656 ps at placement. The partition's view therefore limits every input to 300 ps
 # (max_transition, set in the flow's settings), which the top's repair and sign-off hold its nets
 # to, and the inside share of each input budget leaves room for the first cell's delay at that
-# slew (specification, Partition port budgets). The outputs carry 30 fF, the top's longest net on
-# a partition output being 31 fF on the routed top, and the view limits them to that load
-# (max_capacitance).
+# slew (specification, Partition port budgets). The outputs carry 30 fF for setup, the top's
+# longest net on a partition output being 31 fF on the routed top, and the view limits them to
+# that load (max_capacitance). For hold they carry 1 fF, about a pin alone: the top's shortest
+# output nets are 2 fF, and with 30 fF on them the free-row outputs passed hold in the
+# partition's own timing by 26.7 ps where the flat split missed by 25.2 ps (flow run 25). Each
+# output drives its net with at most 80 ps of slew, so that the top's wire from the pin adds
+# little to the partition's share: at 164 ps into 30 fF the return outputs missed their share by
+# up to 39.4 ps in flow run 25.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
-set_load 30 [all_outputs]
+set_load -max 30 [all_outputs]
+set_load -min 1 [all_outputs]
+set_max_transition 80 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
@@ -40,10 +47,12 @@ set outside [at_mean_arrival core_clk]
 # reset and scan
 # In this mode the scan ports carry no data, but their paths are timed all the same: scan_out is a
 # functional register's output, and the kit's scan flops check their scan input whatever the scan
-# enable. The top's share includes the block's own 400 ps at its scan ports and the band's wire.
+# enable. The top's share of scan_out includes the block's own 400 ps at its scan ports and the
+# band's wire; that of scan_in, a chain's hop from a top register across the die (515.6 ps into
+# u_bank3 in flow run 25).
 set_input_delay {*}$outside -max 600 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$outside -max 450 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 650 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

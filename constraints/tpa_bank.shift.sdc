@@ -19,7 +19,9 @@ set_case_analysis 1 [get_ports scan_en]
 # drivers and loads
 # as in the func mode, whose constraints give the reasons.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
-set_load 30 [all_outputs]
+set_load -max 30 [all_outputs]
+set_load -min 1 [all_outputs]
+set_max_transition 80 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

@@ -30,15 +30,10 @@ reason = "scan flops are swapped in at placement and stitched by location after 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 30.0
-
-[[timing.port]]
-name = "wr_*"
-modes = ["func"]
-input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "rq_*"
@@ -52,6 +47,16 @@ input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.6]
 

@@ -50,7 +50,7 @@ write_timing_model -library_name ${design}_$corners -cell_name $design $view_dir
 
 # limits at the pins
 # the partition is closed for inputs no slower than its setting view_input_slew and for outputs
-# loaded with no more than its SDC's set_load, so the view states both as the pins'
+# loaded with no more than its SDC's set_load -max, so the view states both as the pins'
 # max_transition and max_capacitance, and the top's repair and sign-off hold its nets to them.
 # Without them the top drove the partition's inputs at up to 656 ps at placement against the
 # kit's 320 ps, which no check saw. A constraint line that cannot be read stops the view.
@@ -61,8 +61,8 @@ set input_slew $view_input_slew
 set channel [open $sdc_file]
 set sdc_text [read $channel]
 close $channel
-if {![regexp -line {^set_load ([0-9.]+) \[all_outputs\]$} $sdc_text -> output_load]} {
-  utl::error FLW 11 "$sdc_file gives no set_load for \[all_outputs\]"
+if {![regexp -line {^set_load -max ([0-9.]+) \[all_outputs\]$} $sdc_text -> output_load]} {
+  utl::error FLW 11 "$sdc_file gives no set_load -max for \[all_outputs\]"
 }
 set view_file $view_dir/${design}_$corners.lib
 set channel [open $view_file]
