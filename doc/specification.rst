@@ -465,12 +465,14 @@ Layers and timing
 Partitions route signals on M1 to M6 and the top on M1 to M7.
 
 The period is 1.0 ns at SS with 5% OCV, 30 ps of setup and 10 ps of hold uncertainty, and hold is
-also checked at FF. Scan shift runs at 10 ns. Tessellator ports have 400 ps and triangle ports
-500 ps outside the block, counted from the mean clock arrival at the port registers, because the
+also checked at FF. Scan shift runs at 10 ns. Tessellator ports have 400 ps and triangle ports 500
+ps outside the block, counted from the mean clock arrival at the port registers, because the
 cluster's neighbours balance to the same trunk. Scan ports have 40% of the period in both modes.
 SLVT cells may make up at most 25% of the cells. The top repairs timing at global route with 40 ps
-of setup margin and 20% below the slew and capacitance limits, since its routed wires across the
-band cost about 60 ps against the estimate. After routing it repairs slew and setup only by
+of setup margin, since its routed wires across the band cost about 60 ps against the estimate, and
+35% below the slew and capacitance limits, since its routed wires came out up to 33% above the
+estimate in flow run 25; at placement and after the clock tree it repairs 20% below them. The
+partition repairs 10% below them at all three. After routing the top repairs slew and setup only by
 exchanging cells for their faster-Vt twins, which keep outline and pins, within 20% SLVT. Flops
 take a twin only where their own output breaks the slew limit. The parasitics for this repair are
 extracted in a separate session, because extraction removes the router's patch shapes from the
@@ -551,11 +553,17 @@ How the split is measured
   at SS and 16 to 18 ps at FF at the eight clock pins.
 * At the pins the top meets two limits, which the partition's view states and the top's repair
   and sign-off hold it to: at most 300 ps of slew at an input (``max_transition``, 20 ps under
-  the kit's 320 ps) and at most 30 fF on an output (``max_capacitance``). The partition's
-  constraints load every output with 30 fF. Sign-off requires a driving cell on every input, so
-  the partition's own timing takes its inputs from a BUFx4 with a sharp edge. The first cell's
-  extra delay at 300 ps is therefore part of the inside margin below: the input hold buffer
-  (HB4xp67) takes 153.5 ps at a 300 ps slew against 83.8 ps at 13 ps.
+  the kit's 320 ps) and at most 30 fF on an output (``max_capacitance``). Sign-off requires a
+  driving cell on every input, so the partition's own timing takes its inputs from a BUFx4 with a
+  sharp edge. The first cell's extra delay at 300 ps is therefore part of the inside margin
+  below: the input hold buffer (HB4xp67) takes 153.5 ps at a 300 ps slew against 83.8 ps at
+  13 ps.
+* The partition's constraints load every output with 30 fF for setup and 1 fF for hold, about a
+  pin alone, since the top's shortest nets on partition outputs are 2 fF. Each output drives its
+  net with at most 80 ps of slew (``set_max_transition``), so that the top's wire from the pin,
+  which counts with the partition, adds little to its share. In flow run 25, with 30 fF for
+  hold too and no slew limit, the partition's own timing passed the free-row hold by 26.7 ps
+  where the flat split missed by 25.2 ps, and the return outputs drove their 30 fF at 164 ps.
 
 Parts of a crossing at SS
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -610,10 +618,11 @@ it.
      - 400 (+58, +37)
    * - ``scan_en``, ``scan_in``
      - in
-     - the block's own 400 ps at its scan ports and the band's wire: 396 (``u_bank3``)
-     - 450 (+54)
-     - hold buffers and the scan register: 307
-     - 550 (+243)
+     - a chain's hop from a top scan register across the die: 396 (``u_bank3``); 515.6 in flow
+       run 25, through six repeaters from a walker
+     - 600 (+84 on run 25)
+     - hold buffers and the scan register: 307; 290.6 in flow run 25
+     - 400 (+109 on run 25)
    * - ``fr_ptr``, ``fr_live``
      - out
      - up to about 300 um of wire to the distributor and its register: 245 (``u_bank7``)
@@ -633,12 +642,13 @@ it.
      - last scan register and its output buffer: 291
      - 350 (+59)
 
-The return crossing does not fit: on the run 23 layout the worst top part (766 ps) and the worst
+The return crossing did not fit on the run 23 layout: the worst top part (766 ps) and the worst
 partition part (308 ps) add up to more than the cycle, on different pins. Its budget gives the
-top what its return paths need and the partition 240 ps. The partition's part falls once its
-output buffers drive the 30 fF that its constraints now give it, and once the top buffers the
-nets over the 30 fF limit near the pin; whether it falls far enough is measured on the next
-routed build, and the group stays open until it does.
+top what its return paths need and the partition 240 ps. In flow run 25, with the pin limits in
+the views, the top's part fell to at most 740 ps (+19.6 ps on ``u_bank3``) and the partition's to
+at most 279 ps, still 39.4 ps over. Its output buffers then drove the 30 fF at a 164 ps slew, and
+the 80 ps slew limit on the outputs takes most of that away; the next routed build measures
+whether it is enough, and the group stays open until it is.
 
 Minimum delays
 ^^^^^^^^^^^^^^
@@ -651,20 +661,21 @@ guarantees after its mean clock before an output changes.
   the hold missed by up to 40.5 ps at FF (``u_bank4``), while the partition's part had 29 ps to
   spare. The partition holds its free-row outputs 60 ps past its mean clock (50 ps and the
   10 ps of hold uncertainty). Its own hold repair adds the delay where a register and its
-  output buffer are faster.
+  output buffer are faster; it does so only with the 1 fF hold load above, since with 30 fF it
+  saw the outputs 31.6 ps slower than the top's 2 fF nets make them (flow run 25).
 * ``rt_*``: -10 ps. The top's part of the return hold had 0.5 ps at FF with a zero minimum
   (``u_bank4``) and the partition's 21 ps.
 
 Shift mode
 ^^^^^^^^^^
 
-Scan shift runs at 10 ns. The scan ports' top share is the block's own 40% (4 ns) at its scan
-ports plus the band's wire, which took 216 ps over the block's share in the func mode, and a
-margin: 4.5 ns. Inside, 5.5 ns holds a register, two hold buffers and the uncertainty many times
-over. The other ports carry no data while shifting and keep 40% of the cycle. The minimum delays
-are those of the func mode, since hold does not scale with the period. ``make budgets`` splits
-the func mode only. The shift budgets are judged by the partition's sign-off, and the paths
-through them by the flat timing in the shift mode.
+Scan shift runs at 10 ns. The scan ports' top share is the block's own 40% (4 ns) at its scan ports
+plus the band's wire, which took 216 ps over the block's share in the func mode, or a chain's hop
+from a top scan register (515.6 ps), and a margin: 4.5 ns. Inside, 5.5 ns holds a register, two
+hold buffers and the uncertainty many times over. The other ports carry no data while shifting and
+keep 40% of the cycle. The minimum delays are those of the func mode, since hold does not scale
+with the period. ``make budgets`` splits the func mode only. The shift budgets are judged by the
+partition's sign-off, and the paths through them by the flat timing in the shift mode.
 
 Scan ports in the func mode
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -672,8 +683,9 @@ Scan ports in the func mode
 In the func mode the scan ports carry no data, but their paths are timed all the same:
 ``scan_out`` is driven by a functional register, and the kit's scan flops check their scan input
 whatever the scan enable. They are budgeted like any other port, as above, and none of them is a
-false path. The top's share includes the block's own 400 ps at its scan ports, so that the top
-keeps the chain's wire across the band short enough for the block's port budget.
+false path. The top's share of ``scan_out`` includes the block's own 400 ps at its scan ports,
+and that of ``scan_in`` a chain's hop from a top scan register, so that the top keeps the chain's
+wires across the band short enough for both.
 
 Sizes after the first synthesis
 -------------------------------

@@ -276,6 +276,28 @@ off.
      - 17,748
      - 3,354
      - closure-build
+   * - 25
+     - tpa_bank
+     - GDS and whole sign-off (PASS), from a clean checkout
+     - +11.9
+     - 0
+     - +6.8
+     - none
+     - 0
+     - 17,717
+     - 3,352
+     - port-budgets
+   * - 25
+     - jadraque_tpa
+     - ECO, stopped in the GDS stage, not signed off
+     - +13.7
+     - 0
+     - +1.1
+     - none
+     - 0
+     - 61,594
+     - 9,126
+     - port-budgets
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -305,3 +327,7 @@ of 5db3135 (router layers); its partition signed off, its top had not ended at t
 Run 23 is ``make -j2 -k signoff`` in a fresh clone of c408866: both levels routed and checked in
 2 h 33 min, the top failing only on stale pending rows. Run 24 is the same in a fresh clone of
 a2a9e38, the release commit: ``SIGNOFF PASS`` at both levels in 2 h 39 min (runs/closure-build.rst).
+Run 25 is ``make -j2 -k signoff`` in a fresh clone of 7ff6d79 (partition port budgets as a
+contract, pin limits in the partition's views, slew margins at every repair): its partition
+signed off, and ``make`` was stopped in the top's GDS stage; the top's figures are its ECO
+stage's (runs/port-budgets.rst).
