@@ -285,11 +285,15 @@ of open items named misses that no longer occur, and commit a2a9e38 removes them
 the clean build of a2a9e38, gives ``SIGNOFF PASS`` at both levels (28 passed at the top). The
 following stay open.
 
-* The partition SDC's port budgets, split at each partition's mean flop clock, miss on 27 groups
-  at SS and 5 at FF, although flat slack is positive on every group (Budgets, above). The
-  largest: the top's part of ``u_bank3``'s ``scan_out*`` is 192.8 ps over its 400 ps, and the
-  partition's part of the ``rq_*`` groups is up to 80.1 ps over its 300 ps, on its input hold
-  buffers.
+* The partition SDC's port budgets miss on 27 groups at SS and 5 at FF on release 1.0 (flow run
+  23), although flat slack is positive on every group (Budgets, above). With the split, pin
+  limits and budgets that release 1.1 brings, flow run 25 (7ff6d79) left 9 items at SS and 7 at
+  FF: the partition's share of ``rt_*`` by up to 39.4 ps, the top's share of ``u_bank3``'s
+  ``scan_in`` by 65.6 ps and the partition's share of the ``fr_*`` hold by up to 25.2 ps at FF.
+  Commit ae591e7 meets each cause; it is not yet built (runs/port-budgets.rst).
+* The partition's views of release 1.1 limit the slew at its inputs to 300 ps and the load on its
+  outputs to 30 fF. A top built against release 1.0's views drives partition inputs at up to
+  about 500 ps on its routed wires, over the kit's 320 ps, which no check of either level sees.
 * The worst slew in the top is 319.7 ps against the 320 ps limit at SS, and the worst hold at FF
   is +1.8 ps: both pass with almost no margin.
 * The SRAM views are typical only, so every SRAM figure is an estimate.

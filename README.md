@@ -17,6 +17,9 @@ check fails (open items). Flow run 23, the same build of c408866, gave the same 
 failed only on two rows of `signoff/pending` that named misses which no longer occur, and
 a2a9e38 removes them.
 
+Release 1.1, which makes the partition port budgets a contract that both levels meet, is not yet
+built clean (section Release 1.1, below). Until it is, release 1.0 stands.
+
 The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
 Later RTL changes need a reason from a report, a review or a failing test. One was made and taken
 back: the top's gate-level simulation stopped in every test at the first clock edge on the
@@ -42,6 +45,36 @@ build is flow run 24.
 The project's budget check (`make budgets`) fails, as listed under open items. The figures below
 are from flow run 23, whose sources differ from a2a9e38 only in `signoff/pending`; flow run 24
 repeated them (runs/closure-build.rst).
+
+## Release 1.1 (in progress)
+
+Release 1.1 makes the partition's port budgets a contract that both levels meet, so that a
+partition revision that uses its whole share, or a top closed against the stated shares, cannot
+break a path that passes today only because the other side has slack to spare. It is not
+released: no clean build of its commit has yet ended with `make signoff` at exit 0.
+
+What changes against 1.0 (specification, Partition port budgets; runs/port-budgets.rst):
+
+- The budget split charges the trunk's on-chip variation to the top, as the top's own timing
+  against the partition's view already does (`scripts/budgets.tcl`); the bad case still fails.
+- The partition's views limit the slew at its inputs to 300 ps and the load on its outputs to
+  30 fF, and the top's repair and sign-off hold its nets to both. On run 23's placed top, 1,124
+  partition inputs had been over 320 ps, up to 656 ps, which no check saw.
+- The partition's constraints load its outputs with 30 fF for setup and 1 fF for hold, and hold
+  them to 80 ps of slew; every budget is derived again from the parts of its crossing, with a
+  margin on each side; shift mode has its own scan budgets; the scan ports in `func` are
+  budgeted, not false paths.
+- Repair at placement, after the clock tree and at global route works below the slew and
+  capacitance limits: 10% on the partition; 20%, 20% and 35% on the top.
+- Global placement leaves the output nets alone, since its repair had split `fr_ptr[1]` into a
+  netlist that drove it twice.
+
+| Build | Commit | `tpa_bank` | `jadraque_tpa` | `make budgets` |
+|---|---|---|---|---|
+| flow run 25, clean | 7ff6d79 | `SIGNOFF PASS`, 27 passed | routed, not signed off: two partition output nets at 32.06 and 31.31 fF against the views' 30 fF | 9 items missed at SS, 7 at FF (run 23: 27 and 5) |
+
+The constraints of ae591e7 meet the three groups that run 25 still missed, and 2a78675 the two
+capacitance misses; both await the clean build that would be release 1.1.
 
 ## Targets and results
 
@@ -81,7 +114,7 @@ names another run.
 | `make signoff` from a clean checkout | at most 5 hours | 2 h 33 min (run 23), 2 h 39 min (run 24) | flow runs 23 and 24 |
 | Scan shift through every chain | every chain | partition 4 of 4 chains; top 16 of 16 (53,297 flops, through the partitions' chains) | `make scan-shift-bank` and `make scan-shift-top` in flow run 23 |
 | Hand-off Liberty against flat timing | each input arc within 2% at SS | 761 of 761 setup and hold arcs of the top's SS Liberty | `make handoff-check` on flow run 23 |
-| Port budgets of the partition SDC against flat timing | each budget met | 27 group budgets missed at SS and 5 at FF, though flat slack is positive on every group: missed | `make budgets` in flow run 23 |
+| Port budgets of the partition SDC against flat timing | each budget met | 27 group budgets missed at SS and 5 at FF on release 1.0's constraints (run 23); on 7ff6d79's, 9 at SS and 7 at FF: missed | `make budgets` in flow runs 23 and 25 |
 
 Request to data per bank, in cycles, without contention (limit 9), from `make req-to-data` on
 c408866 in flow run 23 and on the release commit a2a9e38 in flow run 24, which gave the same lines: the `latency` run (one job at a time) and the `workload` run. Only
@@ -110,15 +143,19 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
 
 ## Open items and known weaknesses
 
-- `make budgets` fails. Split at each partition's mean flop clock, 27 port-group budgets miss at SS
-  and 5 at FF, although flat slack is positive on every group. The largest: the top's part of
-  `u_bank3`'s `scan_out*` is 192.8 ps over its 400 ps; the partition's part of every `rq_*` group
-  is 42.5 to 80.1 ps over its 300 ps, on the hold buffers at the partition's inputs; the top's part
-  of `u_bank4`'s `fr_*` misses its 0 ps minimum by 23.9 ps at FF. `make signoff` therefore ends
-  with an error after every other check has run. The tables are in the integration notes, Budgets.
-- The top's worst slew is 319.7 ps against 320 ps at SS, and its worst hold at FF is +1.8 ps: both
-  pass with almost no margin. The ECO stage exchanged 45 drivers for a faster Vt to clear 47 slew
-  misses that only the routed wires showed; it adds no buffer.
+- `make budgets` fails. On release 1.0 (run 23), 27 port-group budgets miss at SS and 5 at FF,
+  although flat slack is positive on every group, so `make signoff` ends with an error after
+  every other check has run. On 7ff6d79 (run 25), with the split and budgets of release 1.1, 9
+  items miss at SS and 7 at FF: the partition's share of `rt_*` by up to 39.4 ps, the top's
+  share of `u_bank3`'s `scan_in` by 65.6 ps and the partition's share of the `fr_*` hold by up to
+  25.2 ps at FF. Each cause and the constraints that meet it (ae591e7) are in
+  runs/port-budgets.rst; they are not yet built. The tables are in the integration notes,
+  Budgets (run 23).
+- The top's worst slew is 319.7 ps against 320 ps at SS, and its worst hold at FF is +1.8 ps (run
+  23), +1.1 ps in run 25: both pass with almost no margin. The ECO stage exchanged 45 drivers for
+  a faster Vt to clear 47 slew misses that only the routed wires showed in run 23; with the
+  margins at every repair, run 25 left 4 pins over before the ECO stage and 2 exchanges, but
+  landed at 319.7 ps again.
 - The ECO stage's buffers (`flow/stages/eco_buffers.tcl`) stay off: the routed build needs none.
   In the trials on flow run 17 (runs/top-eco-buffers.rst) the router left about 1,000 markers
   after its first pass, most on clock nets against the supplies.
