@@ -48,6 +48,13 @@ set grt_setup_margin 40
 set grt_slew_margin 35
 set grt_cap_margin 35
 
+# hold repair at global route
+# in flow run 25b the routed wires took a scan hop between two walkers
+# (u_walker1/u_fetch/u_stepper/inner_segments[6]_reg to u_walker0/u_fetch/outer_row[4]_reg) to
+# -0.9 ps of hold at FF, after a repair at global route that aimed 10 ps above zero and left
+# +8.2 ps estimated at worst; the ECO stage adds no hold buffer. The repair aims 20 ps above zero.
+set grt_hold_margin 20
+
 # margins of the electrical repair at placement and after the clock tree
 # with a margin at global route alone, the routed top still reached 319.7 ps of slew against
 # 320 ps at FF, and only after the ECO stage had exchanged 45 drivers for faster ones (flow run

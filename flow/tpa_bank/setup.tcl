@@ -37,6 +37,10 @@ set route_iterations 8
 # 5 ps above zero to cover that.
 set grt_setup_margin 5
 
+# hold repair at global route, in ps above zero: the partition's routed hold stayed within
+# 2 ps of the estimate in flow run 25 (+8.4 ps at global route, +6.8 ps on the routed wires).
+set grt_hold_margin 10
+
 # margins of the electrical repair at placement, after the clock tree and at global route
 # on the routed wires of run 20 the partition missed slew by up to 7.7 ps on 10 pins at FF, which
 # the ECO stage mended by exchanging drivers. Repair at every stage aims 10% below the slew and
