@@ -372,6 +372,36 @@ Three groups still miss:
   30 fF for hold as for setup, and ``fr_live`` takes 83.3 ps from its register's clock there,
   against 51.7 ps in flat timing (``u_bank1``), where the top's net is 2.2 fF.
 
+Flow run 25b: the top of 2a78675 from global route
+---------------------------------------------------
+
+A copy of run 25's build, in a fresh clone of 2a78675, with the top's stages before global route
+held as they were (``make -o`` on their databases): the partition is run 25's, and the top was
+routed again from its clock tree with the repair at global route 35% below the slew and
+capacitance limits. Global route from 05:43, detailed routing in 7 passes (14,788, 2,488, 1,944,
+85, 1, 1, 0) to 07:01, ECO and finish by 07:04.
+
+* Slew and capacitance: no pin over either limit on the routed wires. The worst slew was
+  295.4 ps against 320 ps before the ECO stage (``u_walker3/u_step/_2995_/A``) and after it, with
+  no driver exchanged: 24.6 ps of room, where run 25 had landed at 319.7 ps.
+* Setup: -4.0 ps on the routed wires, +11.3 ps after the ECO stage exchanged 79 cells.
+* Hold: -0.9 ps at FF on the routed wires, on a scan hop between two walkers
+  (``u_walker1/u_fetch/u_stepper/inner_segments[6]_reg`` to the scan input of
+  ``u_walker0/u_fetch/outer_row[4]_reg``), after a repair at global route that aimed 10 ps above
+  zero and left +8.2 ps estimated at worst. The ECO stage adds no hold buffer, so the top's
+  sign-off fails on it. Commit 4b71af5 sets the top's hold repair at global route 20 ps above
+  zero.
+* ``make budgets`` (``scripts/budgets.tcl`` run directly in ``sta`` on the final databases): the
+  same three groups as run 25 miss, 9 items at SS and 7 at FF; the partition's share of ``rt_*``
+  by up to 25.9 ps, the top's share of ``u_bank3``'s ``scan_in`` by 85.4 ps and the partition's
+  share of the ``fr_*`` hold by up to 25.2 ps at FF. The partition is run 25's, so only the
+  top's side moved.
+
+Top sign-off on run 25b: ``SIGNOFF FAIL jadraque_tpa (not signed off): 27 passed; failed:
+slack``. The one miss is that scan hop, -0.9 ps of hold at FF in both modes, 1 of 23,957
+endpoints. Electrical passes 13 of 13 with the partition views' pin limits in force, and setup is
++11.3 ps at SS; power 93.6 mW (run 23: 92.8 mW), 9,195 um2 of cells, 661,376 um of wire.
+
 Second attempt
 --------------
 
@@ -385,7 +415,10 @@ change accordingly (ae591e7):
 * ``scan_en scan_in*`` has 600 ps in ``func``, the top's chain hop across the die (515.6 ps)
   with a margin, and the partition 400 ps, of which it used 290.6.
 
-``signoff --only sdc`` passes on them (20 of 20). A trial of the partition to global route with
+The top's side changes twice: 2a78675 repairs 35% below the slew and capacitance limits at
+global route (run 25b above), and 4b71af5 repairs hold 20 ps above zero there.
+
+``signoff --only sdc`` passes on the partition's new constraints (20 of 20). A trial of the partition to global route with
 them, on 3 threads in a build of its own, repaired 151 output slews at placement and ended global
 route at -6.9 ps setup on one endpoint and +0.7 ps hold, before detailed routing and the ECO
 stage, which on run 25 took the partition's setup from +3.9 to +11.8 ps. These change the

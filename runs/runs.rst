@@ -298,6 +298,17 @@ off.
      - 61,594
      - 9,126
      - port-budgets
+   * - 25b
+     - jadraque_tpa
+     - from global route on run 25's partition: GDS and sign-off
+     - +11.3
+     - 0
+     - -0.9
+     - none
+     - 0
+     - 61,972
+     - 9,195
+     - port-budgets
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -331,3 +342,5 @@ Run 25 is ``make -j2 -k signoff`` in a fresh clone of 7ff6d79 (partition port bu
 contract, pin limits in the partition's views, slew margins at every repair): its partition
 signed off, and ``make`` was stopped in the top's GDS stage; the top's figures are its ECO
 stage's (runs/port-budgets.rst).
+Run 25b is the top of 2a78675 routed again from global route in a copy of run 25's build, with
+its earlier stages held by ``make -o`` (runs/port-budgets.rst).

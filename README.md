@@ -72,9 +72,12 @@ What changes against 1.0 (specification, Partition port budgets; runs/port-budge
 | Build | Commit | `tpa_bank` | `jadraque_tpa` | `make budgets` |
 |---|---|---|---|---|
 | flow run 25, clean | 7ff6d79 | `SIGNOFF PASS`, 27 passed | routed, not signed off: two partition output nets at 32.06 and 31.31 fF against the views' 30 fF | 9 items missed at SS, 7 at FF (run 23: 27 and 5) |
+| flow run 25b, the top from global route on run 25's partition | 2a78675 | run 25's | `SIGNOFF FAIL`, 27 passed; failed: slack (hold -0.9 ps at FF on 1 of 23,957 endpoints); electrical passes with the pin limits | the same three groups, 9 and 7 items |
 
-The constraints of ae591e7 meet the three groups that run 25 still missed, and 2a78675 the two
-capacitance misses; both await the clean build that would be release 1.1.
+Run 25b's top landed 24.6 ps under the slew limit with no pin over either limit, and missed hold
+by 0.9 ps at FF on one scan hop between walkers. The constraints of ae591e7 meet the three budget
+groups that runs 25 and 25b still missed, and 4b71af5 the hold; they await the clean build that
+would be release 1.1.
 
 ## Targets and results
 
