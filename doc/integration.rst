@@ -290,7 +290,7 @@ following stay open.
   limits and budgets that release 1.1 brings, flow run 25 (7ff6d79) left 9 items at SS and 7 at
   FF: the partition's share of ``rt_*`` by up to 39.4 ps, the top's share of ``u_bank3``'s
   ``scan_in`` by 65.6 ps and the partition's share of the ``fr_*`` hold by up to 25.2 ps at FF.
-  Commit ae591e7 meets each cause; it is not yet built (runs/port-budgets.rst).
+  Commit ae591e7 answers each cause; it is not yet built (runs/port-budgets.rst).
 * The partition's views of release 1.1 limit the slew at its inputs to 300 ps and the load on its
   outputs to 30 fF. A top built against release 1.0's views drives partition inputs at up to
   about 500 ps on its routed wires, over the kit's 320 ps, which no check of either level sees.

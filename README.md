@@ -75,9 +75,10 @@ What changes against 1.0 (specification, Partition port budgets; runs/port-budge
 | flow run 25b, the top from global route on run 25's partition | 2a78675 | run 25's | `SIGNOFF FAIL`, 27 passed; failed: slack (hold -0.9 ps at FF on 1 of 23,957 endpoints); electrical passes with the pin limits | the same three groups, 9 and 7 items |
 
 Run 25b's top landed 24.6 ps under the slew limit with no pin over either limit, and missed hold
-by 0.9 ps at FF on one scan hop between walkers. The constraints of ae591e7 meet the three budget
-groups that runs 25 and 25b still missed, and 4b71af5 the hold; they await the clean build that
-would be release 1.1.
+by 0.9 ps at FF on one scan hop between walkers. Commit ae591e7 changes the partition's
+constraints at the cause of each of the three budget groups that runs 25 and 25b still missed, and
+4b71af5 the top's hold repair at global route. Neither is built yet; both await the clean build
+that would be release 1.1.
 
 ## Targets and results
 
@@ -151,7 +152,7 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
   every other check has run. On 7ff6d79 (run 25), with the split and budgets of release 1.1, 9
   items miss at SS and 7 at FF: the partition's share of `rt_*` by up to 39.4 ps, the top's
   share of `u_bank3`'s `scan_in` by 65.6 ps and the partition's share of the `fr_*` hold by up to
-  25.2 ps at FF. Each cause and the constraints that meet it (ae591e7) are in
+  25.2 ps at FF. Each cause and the constraints that answer it (ae591e7) are in
   runs/port-budgets.rst; they are not yet built. The tables are in the integration notes,
   Budgets (run 23).
 - The top's worst slew is 319.7 ps against 320 ps at SS, and its worst hold at FF is +1.8 ps (run
