@@ -82,4 +82,8 @@ set place_utilization 91
 set repair_utilization 91
 set place_density 0.55
 set place_options {-routability_driven}
+
+# output buffers: the SDC loads the outputs with 5 to 10 fF and sets no slew limit of its own
+# on them, so the kit's smallest buffer serves.
+set output_buffer_cell BUFx2_ASAP7_75t_L
 set scan_chains 16

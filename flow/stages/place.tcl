@@ -43,7 +43,13 @@ load_stage 3_1_global_place
 set_dont_use $dont_use_cells
 
 # port buffers and electrical repair
-buffer_ports -inputs -outputs
+# every output gets a buffer of the block's setting output_buffer_cell. repair_design does not
+# resize a port buffer for the SDC's set_max_transition on an output port: on the partition,
+# with 30 fF on its outputs and 80 ps allowed, all 147 outputs stayed on BUFx2 at 188 to 193 ps
+# through placement and global route (a build of a29a573), and setup missed by 6.9 ps on the
+# slow edge at rt_data[10].
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer_cell
 estimate_parasitics -placement
 repair_design {*}[design_margins place]
 

@@ -60,6 +60,13 @@ set eco_slvt_share 20
 
 set pin_layer M4
 
+# output buffers
+# the SDC loads every output with 30 fF and holds it to 80 ps of slew (specification, Partition
+# port budgets). On the placed partition with its estimated wires the worst output reached
+# 193 ps with BUFx2, 102 ps with BUFx4f, 72 ps with BUFx6f and 62 ps with BUFx8. BUFx8 leaves
+# more than the 10% margin that repair keeps elsewhere.
+set output_buffer_cell BUFx8_ASAP7_75t_L
+
 # slew at the inputs
 # the top drives every input through its own wire, and the view limits the slew there to this
 # figure (max_transition, in ps), which the top's repair and sign-off then hold it to: 20 ps
