@@ -564,6 +564,9 @@ How the split is measured
   which counts with the partition, adds little to its share. In flow run 25, with 30 fF for
   hold too and no slew limit, the partition's own timing passed the free-row hold by 26.7 ps
   where the flat split missed by 25.2 ps, and the return outputs drove their 30 fF at 164 ps.
+  Every output is driven by a BUFx8 port buffer: the flow's electrical repair does not resize a
+  port buffer for an output's slew limit, and the kit's smallest buffer drove the 30 fF at up to
+  193 ps on the placed partition, BUFx6f at 72 ps and BUFx8 at 62 ps.
 
 Parts of a crossing at SS
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -285,3 +285,47 @@ proc report_stage {stage} {
   close $report
   puts [exec cat $build_dir/reports/$stage.summary]
 }
+
+# hold at the output ports
+# repair_timing -hold leaves alone an output whose path ends at the net between its port buffer
+# and the pin: on the partition of 3e81366, fr_live kept +2.1 ps of hold at FF against a margin
+# of 10 ps at global route (RSZ-0064), with 273 ps of setup slack. Each output under the margin
+# gets a delay cell ahead of its port buffer, one at a time and at most four, until it meets the
+# margin; each insertion is written to the log with the port's hold and setup slack.
+# insert_buffer legalizes its cell with the detailed placer, which stops the tool (signal 8)
+# unless detailed_placement has run in the session, so that runs first.
+proc repair_output_hold {margin cell} {
+  set ports {}
+  foreach port [get_ports -filter "direction == output"] {
+    set paths [find_timing_paths -path_delay min -to $port]
+    if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] < $margin} {
+      lappend ports $port
+    }
+  }
+  if {[llength $ports] == 0} {
+    puts "output hold: every output meets $margin ps"
+    return
+  }
+  detailed_placement
+  foreach port $ports {
+    set name [get_full_name $port]
+    for {set round 0} {$round < 4} {incr round} {
+      set hold [get_property [lindex [find_timing_paths -path_delay min -to $port] 0] slack]
+      if {$hold >= $margin} {
+        break
+      }
+      set drivers [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+      set inputs [get_pins -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
+      if {[llength $drivers] != 1 || [llength $inputs] != 1} {
+        utl::warn FLW 41 "output $name keeps $hold ps of hold: its driver is not a port buffer"
+        break
+      }
+      insert_buffer -buffer_cell $cell -load_pins $inputs -buffer_name port_hold_[incr ::port_hold_cells]
+      set hold_after [get_property [lindex [find_timing_paths -path_delay min -to $port] 0] slack]
+      set setup_after [get_property [lindex [find_timing_paths -path_delay max -to $port] 0] slack]
+      puts [format "output hold: %s %.1f ps, then %.1f ps with a %s ahead of its port buffer (setup %.1f ps)" \
+        $name $hold $hold_after $cell $setup_after]
+    }
+  }
+}
+set ::port_hold_cells 0
