@@ -419,7 +419,60 @@ The top's side changes twice: 2a78675 repairs 35% below the slew and capacitance
 global route (run 25b above), and 4b71af5 repairs hold 20 ps above zero there.
 
 ``signoff --only sdc`` passes on the partition's new constraints (20 of 20). A trial of the partition to global route with
-them, on 3 threads in a build of its own, repaired 151 output slews at placement and ended global
-route at -6.9 ps setup on one endpoint and +0.7 ps hold, before detailed routing and the ECO
-stage, which on run 25 took the partition's setup from +3.9 to +11.8 ps. These change the
-partition, so they are measured by the next clean build.
+them, on 3 threads in a build of its own, found 151 output slews over the limit at placement and
+ended global route at -6.9 ps setup on one endpoint and +0.7 ps hold. Flow run 26 showed that
+those 151 were not repaired (below).
+
+Flow runs 26 and 27: two clean builds stopped after the partition's global route
+---------------------------------------------------------------------------------
+
+Both are ``make -j2 -k signoff`` in a fresh clone with an empty ``build/``, stopped by hand once
+the partition's global-route reports showed a miss that sign-off would fail or that left no
+margin. Neither reached detailed routing of the partition's final netlist.
+
+Run 26, a29a573. The partition's global route ended at -6.9 ps setup and +0.7 ps hold, as the
+trial had. The setup path ends at ``rt_data[10]``: its port buffer, a BUFx2, drives the 30 fF at
+208 ps of slew, 107.5 ps of delay. A timing session on the placed database (its SDC, estimated
+wires) listed all 147 outputs over the SDC's 80 ps output slew limit, at 188 to 193 ps, after
+placement's ``repair_design`` had reported "Found 151 slew violations" and inserted 9 buffers:
+the repair does not resize a port buffer for a limit set on the output port, and the later
+setup repair left them too. Sign-off judges the limit, so the partition would have failed
+electrical. With the port buffers exchanged in that session, the worst output slew was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port buffer
+     - Worst output slew (ps)
+     - Outputs over 80 ps
+   * - BUFx2
+     - 192.8
+     - 147
+   * - BUFx3
+     - 132.1
+     - 147
+   * - BUFx4f
+     - 101.6
+     - 147
+   * - BUFx6f
+     - 72.2
+     - 0
+   * - BUFx8
+     - 61.8
+     - 0
+
+3e81366 gives the partition's outputs BUFx8 port buffers (the setting ``output_buffer_cell``;
+the top keeps BUFx2).
+
+Run 27, 3e81366. Placement found 4 slew misses in place of 151, and global route ended at
++0.6 ps setup on the grant loop (``rq_row_q[7]_reg`` to ``u_rows/live[48]_reg``, as on earlier
+builds) and +2.1 ps hold, against a repair margin of 10 ps. The hold path is
+``u_rows/free_live_reg`` to ``fr_live``: flop, inverter, port buffer, pin, with 273.2 ps of setup
+to spare, and hold repair had stopped with RSZ-0064 without buffering it: it does not buffer the
+net between a port buffer and its pin. A delay cell (HB1xp67) ahead of the port buffer, inserted
+in a session on that database inside an incremental global route, took ``fr_live`` to +14.6 ps,
+with setup at +245.1 ps. 2995eb8 does this in the global-route stage for every output under the
+margin (``repair_output_hold`` in ``flow/common/session.tcl``), one delay cell at a time and at
+most four, and logs each.
+
+Flow run 28 is the clean build of 2995eb8.

@@ -309,6 +309,28 @@ off.
      - 61,972
      - 9,195
      - port-budgets
+   * - 26
+     - tpa_bank
+     - global route, stopped: 147 outputs over the 80 ps slew limit
+     - -6.9
+     - -0.007
+     - +0.7
+     - none
+     -
+     -
+     -
+     - port-budgets
+   * - 27
+     - tpa_bank
+     - global route, stopped: ``fr_live`` hold left at +2.1 ps
+     - +0.6
+     - 0
+     - +2.1
+     - none
+     -
+     - 17,795
+     - 3,375
+     - port-budgets
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -344,3 +366,5 @@ signed off, and ``make`` was stopped in the top's GDS stage; the top's figures a
 stage's (runs/port-budgets.rst).
 Run 25b is the top of 2a78675 routed again from global route in a copy of run 25's build, with
 its earlier stages held by ``make -o`` (runs/port-budgets.rst).
+Runs 26 and 27 are ``make -j2 -k signoff`` in fresh clones of a29a573 and 3e81366, each stopped
+after the partition's global route on a miss that its reports showed (runs/port-budgets.rst).
