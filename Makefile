@@ -58,7 +58,8 @@ signoff-bank: build/tpa_bank/6_final.gds
 	signoff run --record signoff/tpa_bank.toml
 signoff-top: build/jadraque_tpa/6_final.gds $(BANK_VIEWS) signoff-bank
 	signoff run --record signoff/jadraque_tpa.toml
-own-checks: four-state req-to-data layout-metrics scan-shift-bank scan-shift-top insertion-delay flat-timing budgets
+own-checks: four-state req-to-data layout-metrics scan-shift-bank scan-shift-top insertion-delay flat-timing budgets \
+  handoff handoff-check
 signoff:
 	$(MAKE) -k signoff-bank signoff-top own-checks
 

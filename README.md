@@ -203,7 +203,7 @@ Rumur from Debian's packages for `make model`.
 | `make route-tpa_bank`, `make gds-tpa_bank`, `make views-tpa_bank` | the partition's routing, its GDS and its hand-off views (LEF, Liberty per corner) |
 | `make req-to-data`, `make scan-shift-bank`, `make layout-metrics`, `make insertion-delay`, `make flat-timing`, `make budgets` | the project's own checks, each with a `-bad` case where it has one; the flat ones write their full reports into `build/flat` |
 | `make report-excerpts RUN='flow run N'`, `make integration-tables RUN='flow run N'` | the excerpts of the flat reports for `runs/` and the generated tables of `doc/integration.rst`, from the reports of the final build |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels, then the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels, then the project's own checks and the hand-off views with their check |
 | `make handoff` | the views for chip integration in `build/handoff`, from the final databases (see the integration notes, Hand-off views) |
 | `make handoff-check`, `make handoff-check-bad`, `make handoff-gds-bad` | the top's SS Liberty against the flat timing of both levels, and the cases that must fail (an edited arc, a partition shape moved) |
 
