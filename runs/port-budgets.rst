@@ -475,4 +475,7 @@ with setup at +245.1 ps. 2995eb8 does this in the global-route stage for every o
 margin (``repair_output_hold`` in ``flow/common/session.tcl``), one delay cell at a time and at
 most four, and logs each.
 
-Flow run 28 is the clean build of 2995eb8.
+A clean build of 2995eb8 ended the partition's global route at +1.3 ps setup and +6.7 ps hold,
+with one delay cell ahead of ``fr_live``'s port buffer (+2.1 ps, then +13.6 ps), and was stopped
+in the partition's detailed routing so that ``make signoff`` would also build the hand-off views
+and run their check (1009423). Flow run 28 is the clean build of 1009423.
