@@ -178,9 +178,11 @@ proc restore_hold {} {
   return $restored
 }
 
-# slew: the driver of each pin over its limit gets its faster twin, while the SLVT share stays
-# under the block's ceiling. A driver without a faster twin (an SLVT cell, a partition, an SRAM or
-# a port) stays as it is.
+# slew: the driver of each pin or output port over its limit gets its faster twin, while the SLVT
+# share stays under the block's ceiling. A driver without a faster twin (an SLVT cell, a
+# partition, an SRAM or an input port) stays as it is. Until 1009423 an output port over its
+# limit was passed over: the partition's routed rt_data[78] stayed at 80.9 ps against its 80 ps
+# (flow run 28), 10 um of wire from its BUFx8 port buffer.
 proc slew_violators {} {
   global report_dir
   set file $report_dir/5_2_eco_slew_scratch.rpt
@@ -203,7 +205,18 @@ proc repair_slew_by_vt {} {
   foreach pass {1 2} {
     set drivers [dict create]
     foreach name [slew_violators] {
-      set net [get_nets -of_objects [get_pins $name]]
+      # a pin, or an output port with a limit of its own (the partition's SDC sets one), whose
+      # net's driver is its port buffer
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1} {
+        set net [get_nets -of_objects $pin]
+      } else {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+          utl::error FLW 43 "slew violator $name is neither a pin nor a connected port"
+        }
+        set net [get_nets [[$bterm getNet] getName]]
+      }
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         set cell [get_cells -of_objects $driver]
         dict set drivers [get_full_name $cell] $cell
