@@ -478,4 +478,25 @@ most four, and logs each.
 A clean build of 2995eb8 ended the partition's global route at +1.3 ps setup and +6.7 ps hold,
 with one delay cell ahead of ``fr_live``'s port buffer (+2.1 ps, then +13.6 ps), and was stopped
 in the partition's detailed routing so that ``make signoff`` would also build the hand-off views
-and run their check (1009423). Flow run 28 is the clean build of 1009423.
+and run their check (1009423).
+
+Flow run 28: clean build of 1009423, stopped after the partition's sign-off
+---------------------------------------------------------------------------
+
+``make -j2 -k signoff`` in a fresh clone with an empty ``build/``, from 08:32. The partition's
+global route repeated the figures above exactly; detailed routing took seven passes (9,025,
+1,680, 1,008, 8, 2, 2, 0). Its ECO stage logged, on the extracted wires:
+
+* before: worst slew 80.9 ps against 80.0 ps at ``rt_data[78]``, setup -6.9 ps, hold +5.2 ps;
+* after: the same slew, setup +16.1 ps (279 cells exchanged for a faster Vt), hold +5.2 ps.
+
+The stage had found the one pin over its limit and exchanged no driver: it took each violator
+for a cell's pin, and ``rt_data[78]`` is a port, whose BUFx8 sits 10 um from the pin. Partition
+sign-off: ``SIGNOFF FAIL tpa_bank (not signed off): 26 passed; failed: electrical``, on
+``slew/func/SS`` and ``slew/shift/SS``, "1 pins over; worst rt_data[78] 0.08094 ns (at most
+0.08)"; slack passed 36 of 36 (setup +16.1 ps, hold +5.2 ps), 8.99 mW. ``make`` was stopped there.
+
+98e2fa1 has the stage take an output port's net from the port and exchange its driver. Run on a
+copy of run 28's routed partition, the stage exchanged that one BUFx8 for its SLVT twin and
+logged: after the repair, worst slew 75.4 ps against 80.0 ps at ``rt_data[11]``, setup +16.1 ps,
+hold +5.2 ps. Flow run 29 is the clean build of 98e2fa1, from 09:19.

@@ -331,6 +331,17 @@ off.
      - 17,795
      - 3,375
      - port-budgets
+   * - 28
+     - tpa_bank
+     - GDS and whole sign-off (FAIL: electrical, ``rt_data[78]`` 80.9 ps against 80 ps), from a clean checkout
+     - +16.1
+     - 0
+     - +5.2
+     - none
+     - 0
+     -
+     - 3,375
+     - port-budgets
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -368,3 +379,5 @@ Run 25b is the top of 2a78675 routed again from global route in a copy of run 25
 its earlier stages held by ``make -o`` (runs/port-budgets.rst).
 Runs 26 and 27 are ``make -j2 -k signoff`` in fresh clones of a29a573 and 3e81366, each stopped
 after the partition's global route on a miss that its reports showed (runs/port-budgets.rst).
+Run 28 is the same in a fresh clone of 1009423, stopped after the partition's sign-off failed on
+one output's slew.
