@@ -342,6 +342,28 @@ off.
      -
      - 3,375
      - port-budgets
+   * - 29
+     - tpa_bank
+     - GDS and whole sign-off (PASS), from a clean checkout
+     - +16.1
+     - 0
+     - +5.2
+     - none
+     - 0
+     - 17,796
+     - 3,375
+     - port-budgets
+   * - 29
+     - jadraque_tpa
+     - GDS and whole sign-off (PASS), from a clean checkout
+     - +39.4
+     - 0
+     - +6.8
+     - none
+     - 0
+     - 70,962
+     - 10,169
+     - port-budgets
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -381,3 +403,5 @@ Runs 26 and 27 are ``make -j2 -k signoff`` in fresh clones of a29a573 and 3e8136
 after the partition's global route on a miss that its reports showed (runs/port-budgets.rst).
 Run 28 is the same in a fresh clone of 1009423, stopped after the partition's sign-off failed on
 one output's slew.
+Run 29 is the same in a fresh clone of 98e2fa1: both levels ``SIGNOFF PASS`` in 2 h 59 min; the
+own checks insertion delay, budgets and the hand-off check failed (runs/port-budgets.rst).

@@ -17,8 +17,10 @@ check fails (open items). Flow run 23, the same build of c408866, gave the same 
 failed only on two rows of `signoff/pending` that named misses which no longer occur, and
 a2a9e38 removes them.
 
-Release 1.1, which makes the partition port budgets a contract that both levels meet, is not yet
-built clean (section Release 1.1, below). Until it is, release 1.0 stands.
+Release 1.1, which makes the partition port budgets a contract that both levels meet, is not
+released. Its clean build, flow run 29 of 98e2fa1, gave `SIGNOFF PASS` at both levels in 2 h 59
+min, but `make signoff` exited non-zero on three of the project's own checks (section Release 1.1,
+below). Until it passes, release 1.0 stands.
 
 The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
 Later RTL changes need a reason from a report, a review or a failing test. One was made and taken
@@ -46,7 +48,7 @@ The project's budget check (`make budgets`) fails, as listed under open items. T
 are from flow run 23, whose sources differ from a2a9e38 only in `signoff/pending`; flow run 24
 repeated them (runs/closure-build.rst).
 
-## Release 1.1 (in progress)
+## Release 1.1 (not released)
 
 Release 1.1 makes the partition's port budgets a contract that both levels meet, so that a
 partition revision that uses its whole share, or a top closed against the stated shares, cannot
@@ -68,22 +70,51 @@ What changes against 1.0 (specification, Partition port budgets; runs/port-budge
   capacitance limits: 10% on the partition; 20%, 20% and 35% on the top.
 - Global placement leaves the output nets alone, since its repair had split `fr_ptr[1]` into a
   netlist that drove it twice.
+- The partition's outputs have BUFx8 port buffers (the flow's repair does not resize a port
+  buffer for an output's slew limit); global route puts a delay cell ahead of a port buffer where
+  an output stays under the hold margin; the ECO stage exchanges the driver of an output port over
+  its own slew limit.
+- The top repairs hold 20 ps above zero at global route.
+- `make signoff` also builds the hand-off views and runs their check.
 
 | Build | Commit | `tpa_bank` | `jadraque_tpa` | `make budgets` |
 |---|---|---|---|---|
 | flow run 25, clean | 7ff6d79 | `SIGNOFF PASS`, 27 passed | routed, not signed off: two partition output nets at 32.06 and 31.31 fF against the views' 30 fF | 9 items missed at SS, 7 at FF (run 23: 27 and 5) |
 | flow run 25b, the top from global route on run 25's partition | 2a78675 | run 25's | `SIGNOFF FAIL`, 27 passed; failed: slack (hold -0.9 ps at FF on 1 of 23,957 endpoints); electrical passes with the pin limits | the same three groups, 9 and 7 items |
+| flow run 29, clean | 98e2fa1 | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | 8 items missed at SS, 5 at FF |
 
-Run 25b's top landed 24.6 ps under the slew limit with no pin over either limit, and missed hold
-by 0.9 ps at FF on one scan hop between walkers. Commit ae591e7 changes the partition's
-constraints at the cause of each of the three budget groups that runs 25 and 25b still missed, and
-4b71af5 the top's hold repair at global route. Neither is built yet; both await the clean build
-that would be release 1.1.
+Flow run 29 is `make -j2 -k signoff` in a fresh clone of 98e2fa1 with an empty `build/`, 09:19 to
+12:18 (runs/port-budgets.rst, Flow run 29). Both levels signed off:
+
+- `SIGNOFF PASS tpa_bank: 27 passed`: setup +16.1 ps, hold +5.2 ps at FF, worst slew 75.4 ps
+  against its outputs' 80 ps, 8.99 mW.
+- `SIGNOFF PASS jadraque_tpa: 28 passed`: setup +39.4 ps, hold +6.8 ps at FF, worst slew 312.8
+  ps against 320 ps, no pin over either limit of the partition views, 94.4 mW.
+
+Flat timing (+16.1 ps setup at SS, +5.2 ps hold at FF), scan shift, four-state, layout metrics
+and request to data passed. Three own checks failed, so `make` exited non-zero:
+
+- `make budgets`: 8 items at SS, 5 at FF (run 23: 27 and 5). The partition's share of the
+  return crossing (`rt_*`) is over its 240 ps by 9.6 to 26.5 ps on all eight partitions, and its
+  share of the `fr_*` hold under its -50 ps by 1.6 to 5.7 ps on five. Flat slack is positive on
+  every group. Three changes have been aimed at each group (the split and pin limits, run 25; the
+  output load and slew limit; the port buffers and the output hold cell, run 29); the figures and
+  what is known of the cause are in `signoff/pending`.
+- `make handoff-check`: 760 of 761 arcs within 2%; the `scan_en` setup arc is 23.9 ps (2.4%)
+  under the flat path. Not analyzed yet.
+- `make insertion-delay`: one top flop 50.8 ps early against the partitions' mean, window 50 ps.
+  Not analyzed yet.
+
+Runs 26 to 28 were clean builds of earlier commits of this release, each stopped on a miss that
+its reports showed: all 147 partition outputs over their slew limit (run 26), `fr_live` hold left
+at +2.1 ps at global route (run 27), and one output over its slew limit on the routed wires,
+which failed the partition's sign-off (run 28).
 
 ## Targets and results
 
 Figures are from flow run 23 (clean build of c408866, runs/closure-build.rst) unless a row
-names another run.
+names another run. Flow run 29 is the clean build of release 1.1's candidate 98e2fa1
+(runs/port-budgets.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -93,11 +124,11 @@ names another run.
 | Line and branch coverage, both levels | at least 90% | 100% and 100% | sign-off of both levels in flow run 23 |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition sign-off in flow run 23 |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | top sign-off in flow run 23 |
-| Partition setup and hold, extracted, 5% OCV | no negative slack | +10.4 ps setup at SS, +4.4 ps hold at FF, both modes | partition sign-off in flow run 23 |
-| Top setup and hold | no negative slack | +20.6 ps setup at SS; hold +20.5 ps at SS, +14.5 ps at TT, +1.8 ps at FF, both modes | top sign-off in flow run 23 |
-| Flat setup and hold, both levels | no negative slack | +10.4 ps setup at SS, +1.8 ps hold at FF, both modes | `make flat-timing` in flow run 23 |
+| Partition setup and hold, extracted, 5% OCV | no negative slack | +16.1 ps setup at SS, +5.2 ps hold at FF, both modes (run 23: +10.4 and +4.4) | partition sign-off in flow run 29 |
+| Top setup and hold | no negative slack | +39.4 ps setup at SS; hold +31.7 ps at SS, +22.6 ps at TT, +6.8 ps at FF, both modes (run 23: +20.6 setup, +1.8 hold at FF) | top sign-off in flow run 29 |
+| Flat setup and hold, both levels | no negative slack | +16.1 ps setup at SS, +5.2 ps hold at FF, both modes (run 23: +10.4 and +1.8) | `make flat-timing` in flow run 29 |
 | SRAM read address and enable, flat | 20 ps of margin | 52.4 ps | `make flat-timing` in flow run 23 |
-| Slew, capacitance, fanout | within the Liberty and SDC limits | no miss at either level; the top's worst slew is 319.7 ps against 320 ps | sign-off of both levels in flow run 23 |
+| Slew, capacitance, fanout | within the Liberty and SDC limits | no miss at either level; the top's worst slew is 312.8 ps against 320 ps (run 23: 319.7), its worst partition output net 27.11 fF against the views' 30 fF; the partition's worst output slew 75.4 ps against 80 ps | sign-off of both levels in flow run 29 |
 | Partition utilization at floorplan | 52% | 52.1% (68.6% routed: scan flops 7.9 points, repair buffers 2.6, clock tree 1.4, hold 1.1, ports 0.5) | `make layout-metrics` and `make area-shares` on flow run 23 |
 | Die aspect ratio | at most 1.25 | 1.085 (271.2 x 250.0 um) | top sign-off in flow run 23 |
 | Top outline | at most 68,480 um2 | 67,806 um2 | top sign-off in flow run 23 |
@@ -108,17 +139,17 @@ names another run.
 | Top cells | ceiling 116,000 | 57,656 synthesized, 61,284 placed | top sign-off in flow run 23 |
 | Partition clock insertion | 350 ps (target 250) | 268.5 to 270.8 ps from the pin to the latest flop at SS, above the target | `make insertion-delay` in flow run 23 |
 | Top trunk to a partition pin | 200 ps | 160.0 to 175.6 ps at SS | `make insertion-delay` in flow run 23 |
-| Top flops against the partitions' flops | -50 to +45 ps | -23.8 to +41.0 ps against their mean of 420.0 ps at SS (-24.5 to +32.3 ps at FF) | `make insertion-delay` in flow run 23 |
+| Top flops against the partitions' flops | -50 to +45 ps | -23.8 to +41.0 ps against their mean of 420.0 ps at SS (run 23); **-50.8 to +35.6 ps against 418.0 ps at SS on run 29: missed** by one flop | `make insertion-delay` in flow runs 23 and 29 |
 | Block pin to any flop or SRAM | 595 ps | 461.0 ps at SS | `make insertion-delay` in flow run 23 |
 | Partition power on its bench workload | | 8.86 mW, the SRAMs 0.502 and 0.504 mW (budget 1.5 mW each) | partition sign-off in flow run 23 (`power/instances.tsv`) |
 | Static IR drop | 0.6% partition, 1.4% top | 0.41% partition (2.86 mV); 1.05% top (7.34 mV) | sign-off of both levels in flow run 23 |
-| Block power on the top bench workload | | 92.8 mW (each partition at 8.86 mW from its own run) | top sign-off in flow run 23 |
+| Block power on the top bench workload | | 94.4 mW (run 23: 92.8 mW) | top sign-off in flow run 29 |
 | DRC | no class of error beyond a stock block's | none at either level; partition 18,507 markers in 14 rules that stock blocks break too, top 79,978 in 19 such rules (on 140 of 700 windows) | sign-off of both levels in flow run 23 |
 | Routing and LVS | no marker, no short | none at either level (partition 7 detailed-routing passes, top 8, each ending at 0 violations) | sign-off of both levels in flow run 23 |
-| `make signoff` from a clean checkout | at most 5 hours | 2 h 33 min (run 23), 2 h 39 min (run 24) | flow runs 23 and 24 |
+| `make signoff` from a clean checkout | at most 5 hours | 2 h 33 min (run 23), 2 h 39 min (run 24), 2 h 59 min with the hand-off views and check (run 29, exit non-zero on three own checks) | flow runs 23, 24 and 29 |
 | Scan shift through every chain | every chain | partition 4 of 4 chains; top 16 of 16 (53,297 flops, through the partitions' chains) | `make scan-shift-bank` and `make scan-shift-top` in flow run 23 |
-| Hand-off Liberty against flat timing | each input arc within 2% at SS | 761 of 761 setup and hold arcs of the top's SS Liberty | `make handoff-check` on flow run 23 |
-| Port budgets of the partition SDC against flat timing | each budget met | 27 group budgets missed at SS and 5 at FF on release 1.0's constraints (run 23); on 7ff6d79's, 9 at SS and 7 at FF: missed | `make budgets` in flow runs 23 and 25 |
+| Hand-off Liberty against flat timing | each input arc within 2% at SS | 761 of 761 on run 23; **760 of 761 on run 29: missed**, `scan_en` setup 23.9 ps (2.4%) under the flat path | `make handoff-check` in flow runs 23 and 29 |
+| Port budgets of the partition SDC against flat timing | each budget met | 27 group budgets missed at SS and 5 at FF on release 1.0's constraints (run 23); 9 and 7 on 7ff6d79's (run 25); 8 and 5 on 98e2fa1's (run 29), on two groups: missed | `make budgets` in flow runs 23, 25 and 29 |
 
 Request to data per bank, in cycles, without contention (limit 9), from `make req-to-data` on
 c408866 in flow run 23 and on the release commit a2a9e38 in flow run 24, which gave the same lines: the `latency` run (one job at a time) and the `workload` run. Only
@@ -148,18 +179,18 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
 ## Open items and known weaknesses
 
 - `make budgets` fails. On release 1.0 (run 23), 27 port-group budgets miss at SS and 5 at FF,
-  although flat slack is positive on every group, so `make signoff` ends with an error after
-  every other check has run. On 7ff6d79 (run 25), with the split and budgets of release 1.1, 9
-  items miss at SS and 7 at FF: the partition's share of `rt_*` by up to 39.4 ps, the top's
-  share of `u_bank3`'s `scan_in` by 65.6 ps and the partition's share of the `fr_*` hold by up to
-  25.2 ps at FF. Each cause and the constraints that answer it (ae591e7) are in
-  runs/port-budgets.rst; they are not yet built. The tables are in the integration notes,
-  Budgets (run 23).
-- The top's worst slew is 319.7 ps against 320 ps at SS, and its worst hold at FF is +1.8 ps (run
-  23), +1.1 ps in run 25: both pass with almost no margin. The ECO stage exchanged 45 drivers for
-  a faster Vt to clear 47 slew misses that only the routed wires showed in run 23; with the
-  margins at every repair, run 25 left 4 pins over before the ECO stage and 2 exchanges, but
-  landed at 319.7 ps again.
+  although flat slack is positive on every group. On 98e2fa1 (run 29), with the split, budgets
+  and port buffers of release 1.1, 8 items miss at SS and 5 at FF, on two groups: the
+  partition's share of `rt_*` by 9.6 to 26.5 ps on all eight partitions, and its share of the
+  `fr_*` hold by 1.6 to 5.7 ps on five. The tables are in the integration notes, Budgets (run 29),
+  and the run's record is runs/port-budgets.rst.
+- `make handoff-check` fails on run 29 on one arc of 761: `scan_en` setup in the top's SS
+  Liberty is 23.9 ps (2.4%) under the flat path. Its cause is not yet analyzed.
+- `make insertion-delay` fails on run 29 on one top flop 50.8 ps early against the partitions'
+  mean, against a window of 50 ps. Its cause is not yet analyzed.
+- The top's hold repair at global route, 20 ps above zero since 4b71af5, inserted 6,329 hold
+  buffers in run 29 against 1,586 in run 23, and global route took 41.6 minutes against 13.7 in run 25; the
+  top's hold at FF landed at +6.8 ps (run 23: +1.8 ps).
 - The ECO stage's buffers (`flow/stages/eco_buffers.tcl`) stay off: the routed build needs none.
   In the trials on flow run 17 (runs/top-eco-buffers.rst) the router left about 1,000 markers
   after its first pass, most on clock nets against the supplies.
