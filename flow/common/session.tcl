@@ -291,19 +291,20 @@ proc report_stage {stage} {
 # and the pin: on the partition of 3e81366, fr_live kept +2.1 ps of hold at FF against a margin
 # of 10 ps at global route (RSZ-0064), with 273 ps of setup slack. Each output under the margin
 # gets a delay cell ahead of its port buffer, one at a time and at most four, until it meets the
-# margin; each insertion is written to the log with the port's hold and setup slack.
+# margin; each insertion is written to the log with the port's hold and setup slack. A pattern
+# limits the repair to the outputs that match it.
 # insert_buffer legalizes its cell with the detailed placer, which stops the tool (signal 8)
 # unless detailed_placement has run in the session, so that runs first.
-proc repair_output_hold {margin cell} {
+proc repair_output_hold {margin cell {pattern *}} {
   set ports {}
-  foreach port [get_ports -filter "direction == output"] {
+  foreach port [get_ports -filter "direction == output" $pattern] {
     set paths [find_timing_paths -path_delay min -to $port]
     if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] < $margin} {
       lappend ports $port
     }
   }
   if {[llength $ports] == 0} {
-    puts "output hold: every output meets $margin ps"
+    puts "output hold: every output $pattern meets $margin ps"
     return
   }
   detailed_placement

@@ -322,3 +322,110 @@ for {set round 1} {$round <= 20} {incr round} {
   estimate_parasitics -placement
 }
 puts "clock: $moved loads moved up their delay chains, $removed delay buffers removed"
+
+# delay pad
+# the trim only takes delay away, and the routed clock wires come out faster than their
+# placement estimate here. In flow run 29 the top's flops arrived about 20 ps earlier on the
+# extracted wires at SS than at this stage (u_walker0/u_fetch/u_stepper/balance[4]_reg at
+# 387.4 ps here, 367.2 ps routed), the partition pins 6 to 11 ps earlier, and that flop fell
+# 50.8 ps below the partition flops' mean, against the -50 ps of the insertion-delay window
+# (specification, Clock). A branch whose flops all come below the pad floor, 15 ps under the
+# partition flops' expected mean, therefore gets a buffer ahead of it, at the highest point of
+# the tree where none of its flops lies more than 10 ps above the floor, so that the buffer
+# (about 20 ps) takes none of them past the expected mean by much. One buffer a branch a round,
+# and the arrivals are measured again after each round.
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set pad_floor [expr {$clock_target - 15.0}]
+set pad_top [expr {$pad_floor + 10.0}]
+puts [format "clock: delay pad below %.1f ps, for branches whose flops all lie under %.1f ps" \
+  $pad_floor $pad_top]
+
+# the loads on a clock net to pad: the highest whose flops are all early and none above the
+# top, found from the root down
+proc pad_loads {net arrivals floor top} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} {
+      continue
+    }
+    set through ""
+    if {[is_clock_cell $load] && [[$iterm getMTerm] getName] in {A CLK}} {
+      set out [clock_cell_output $load]
+      if {$out eq "" || [$out getNet] eq "NULL"} {
+        continue
+      }
+      set through [$out getNet]
+      set sinks [clock_sinks_below $through]
+    } else {
+      set sinks [list [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]]
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    if {[lsearch -glob $sinks u_bank*] >= 0} {
+      if {$through ne ""} {
+        lappend found {*}[pad_loads $through $arrivals $floor $top]
+      }
+      continue
+    }
+    set earliest 1e9
+    set latest -1e9
+    foreach sink $sinks {
+      if {![dict exists $arrivals $sink]} {
+        utl::error FLW 23 "no clock arrival at $sink"
+      }
+      set arrival [dict get $arrivals $sink]
+      set earliest [expr {min($earliest, $arrival)}]
+      set latest [expr {max($latest, $arrival)}]
+    }
+    if {$earliest >= $floor} {
+      continue
+    }
+    if {$latest <= $top} {
+      lappend found [list $iterm $net [llength $sinks] $earliest $latest]
+    } elseif {$through ne ""} {
+      lappend found {*}[pad_loads $through $arrivals $floor $top]
+    }
+  }
+  return $found
+}
+
+set padded 0
+for {set round 1} {$round <= 4} {incr round} {
+  set loads [pad_loads $trunk_source [trim_arrivals] $pad_floor $pad_top]
+  if {![llength $loads]} {
+    break
+  }
+  foreach entry $loads {
+    lassign $entry iterm net count earliest latest
+    set load [$iterm getInst]
+    set load_name "[$load getName]/[[$iterm getMTerm] getName]"
+    incr padded
+    set buffer [odb::dbInst_create $clock_block $pad_master clkbuf_pad_$padded]
+    set pad_net [odb::dbNet_create $clock_block clknet_pad_$padded]
+    $pad_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $pad_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pad_net
+    set location [$load getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: round %d padded %s with %s, %d flops at %.1f to %.1f ps" \
+      $round $load_name [$buffer getName] $count $earliest $latest]
+  }
+  estimate_parasitics -placement
+}
+set arrivals [trim_arrivals]
+set earliest 1e9
+foreach {sink arrival} $arrivals {
+  if {![string match u_bank* $sink]} {
+    set earliest [expr {min($earliest, $arrival)}]
+  }
+}
+puts [format "clock: %d delay pads; earliest top flop at %.1f ps, %.1f ps from the partition flops' expected mean" \
+  $padded $earliest [expr {$earliest - $clock_target}]]

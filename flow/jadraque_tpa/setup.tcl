@@ -22,6 +22,16 @@ proc extra_libraries {corner} {
   return [list build/tpa_bank/views/tpa_bank_$corner.lib]
 }
 
+# buffers at the partitions' return outputs
+# the crossbar sits in the middle of the band, and each partition's return outputs run to it
+# across the band. In flow run 29 the top's wire from u_bank7's output buffer to
+# u_crossbar/_2208_/A2 took 27.1 ps at SS, and the budget check, which counts that net with the
+# partition that drives it, found the partition over its 240 ps share of rt_* on all eight
+# partitions, by 9.6 to 26.5 ps, while the partition's own timing met it. Each return output
+# therefore gets a buffer at its pin, the partition's own output cell (BUFx8), and the wire to
+# the crossbar becomes the top's.
+set partition_output_buffers {rt_* BUFx8_ASAP7_75t_L}
+
 # floorplan
 # the walkers' reorder buffers and the crossbar crowd the middle of the band, where global
 # routing overflowed with the band at 56%.

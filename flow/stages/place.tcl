@@ -50,6 +50,51 @@ set_dont_use $dont_use_cells
 # slow edge at rt_data[10].
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer_cell
+
+# buffers at partition outputs
+# the budget check counts the net that crosses a partition pin with the side that drives it,
+# and the partition's own timing sees that net only as its 30 fF. Where the block's setting
+# partition_output_buffers names a group of a partition's outputs, each of their nets gets a
+# buffer at the pin, so that the partition drives a stub, and the net between pin and buffer is
+# kept from repair, which would otherwise take the buffer out again.
+if {[info exists partition_output_buffers]} {
+  lassign $partition_output_buffers pattern cell
+  set inserted 0
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] ne "tpa_bank"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || ![string match $pattern [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location [list $x $y] \
+        -buffer_name partition_output_[incr inserted]
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  if {$inserted == 0} {
+    utl::error FLW 24 "no partition output matches $pattern"
+  }
+  puts "partition outputs: $inserted buffers of $cell at the pins of $pattern"
+}
 estimate_parasitics -placement
 repair_design {*}[design_margins place]
 

@@ -68,6 +68,11 @@ if {$::env(FLOW_STEP) eq "global"} {
   unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   repair_timing -hold -hold_margin $grt_hold_margin -max_utilization $repair_utilization
   repair_output_hold $grt_hold_margin HB1xp67_ASAP7_75t_L
+  if {[info exists output_hold_margins]} {
+    foreach {pattern margin} $output_hold_margins {
+      repair_output_hold $margin HB1xp67_ASAP7_75t_L $pattern
+    }
+  }
   set_dont_use $dont_use_cells
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_global_route_repair.rpt

@@ -71,6 +71,7 @@ close $channel
 set written {}
 set pin ""
 set limited 0
+set pin_limited 0
 foreach line $lines {
   if {[regexp {^\s*pin\("?([^"\)]+)"?\)} $line -> name]} {
     set pin $name
@@ -78,13 +79,21 @@ foreach line $lines {
   lappend written $line
   if {[regexp {^(\s*)direction : (input|output);$} $line -> indent direction]} {
     if {$direction eq "input" && $pin ne "clk"} {
-      lappend written "${indent}max_transition : $input_slew;"
+      set pin_slew $input_slew
+      if {[info exists view_pin_slews] && [dict exists $view_pin_slews $pin]} {
+        set pin_slew [dict get $view_pin_slews $pin]
+        incr pin_limited
+      }
+      lappend written "${indent}max_transition : $pin_slew;"
       incr limited
     } elseif {$direction eq "output"} {
       lappend written "${indent}max_capacitance : $output_load;"
       incr limited
     }
   }
+}
+if {[info exists view_pin_slews] && $pin_limited != [dict size $view_pin_slews]} {
+  utl::error FLW 13 "the view_pin_slews setting names [dict size $view_pin_slews] pins, of which $pin_limited are inputs of the view"
 }
 if {$limited == 0} {
   utl::error FLW 12 "no pin of $view_file was given a limit"

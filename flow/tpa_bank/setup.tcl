@@ -41,6 +41,16 @@ set grt_setup_margin 5
 # 2 ps of the estimate in flow run 25 (+8.4 ps at global route, +6.8 ps on the routed wires).
 set grt_hold_margin 10
 
+# hold at the free-row outputs
+# the budget check splits each flat path at the partition's mean flop clock, the late mean for
+# a hold check, taken inside the partition with the early arrival of its clock pin. On flow run
+# 29 it measured the partition's share of the fr_* hold 19.7 ps below the partition's own
+# timing: fr_live of u_bank1 had +14.0 ps at FF in the partition's sign-off and -5.7 ps against
+# its -50 ps minimum delay in the flat split. The two differ in the clock reference that each
+# takes. The free-row outputs, with over 500 ps of setup to spare, are therefore repaired at
+# global route to 30 ps of hold, which leaves about 10 ps in the flat split.
+set output_hold_margins {fr_* 30}
+
 # margins of the electrical repair at placement, after the clock tree and at global route
 # on the routed wires of run 20 the partition missed slew by up to 7.7 ps on 10 pins at FF, which
 # the ECO stage mended by exchanging drivers. Repair at every stage aims 10% below the slew and
@@ -74,6 +84,16 @@ set output_buffer_cell BUFx8_ASAP7_75t_L
 # inside share of each input budget covers the first cell's delay at this slew (specification,
 # Partition port budgets).
 set view_input_slew 300
+
+# the scan enable's first cell inside is a delay cell, HB4xp67, which repair put there for
+# hold in shift, and its delay grows with the slew it is given: on the routed partition of flow
+# run 29 the path from scan_en to its latest flop took 36 ps longer at a 130 ps input slew than
+# at an ideal edge, about 0.24 ps for each ps of slew. The view states one setup figure for the
+# pin, written at the driving cell's edge, and the top drove u_bank7/scan_en at 130 ps, so the
+# top's own model of the scan_en setup arc came out 23.9 ps (2.4%) short of the flat timing, past
+# the hand-off check's 2%. The view therefore limits scan_en to 60 ps, which keeps that error
+# near 8 ps; the top's repair and sign-off hold the pin to it as to the others.
+set view_pin_slews {scan_en 60}
 
 # SRAM inputs
 # the flat timing asks 20 ps of setup margin at the SRAM's read address and enable and at its
