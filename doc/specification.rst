@@ -420,8 +420,14 @@ trunk runs down the middle of the band: a buffer at the middle of the partition 
 half, and one at each row, which drives the two partition clock pins on either side of it. The
 top's own flops and clock gates hang on a second tree, built by the tree builder from the same
 buffer and balanced to the partitions' flops by chains of delay buffers. Those chains are trimmed
-once the tree is built, so that no top flop lies late of the window below. The SRAM clock pins
-join the register tree of their partition.
+once the tree is built, so that no top flop lies late of the window below. A branch whose flops
+all come more than 15 ps early of the partitions' expected mean, measured on the placement's
+estimated wires, then gets a delay buffer (BUFx4) ahead of it, since the routed clock wires come
+out faster than that estimate: in flow run 29, without these pads, the top's flops arrived about
+20 ps earlier on the routed wires than at the clock-tree stage, and the earliest fell 50.8 ps
+short of the partitions' mean at SS. On that run's placed top the pads (20 of them) took the
+earliest top flop from -28.1 to -11.5 ps at the clock-tree stage. The SRAM clock pins join the
+register tree of their partition.
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +563,10 @@ How the split is measured
   driving cell on every input, so the partition's own timing takes its inputs from a BUFx4 with a
   sharp edge. The first cell's extra delay at 300 ps is therefore part of the inside margin
   below: the input hold buffer (HB4xp67) takes 153.5 ps at a 300 ps slew against 83.8 ps at
-  13 ps.
+  13 ps. The scan enable is held to 60 ps: its first cell inside is such a delay cell, and the
+  view's one setup figure for the pin, written at the driving cell's edge, came out 23.9 ps
+  short of the flat timing when the top drove ``u_bank7/scan_en`` at 130 ps (flow run 29). At
+  60 ps the error is about 8 ps, within the hand-off check's 2%.
 * The partition's constraints load every output with 30 fF for setup and 1 fF for hold, about a
   pin alone, since the top's shortest nets on partition outputs are 2 fF. Each output drives its
   net with at most 80 ps of slew (``set_max_transition``), so that the top's wire from the pin,
@@ -567,6 +576,12 @@ How the split is measured
   Every output is driven by a BUFx8 port buffer: the flow's electrical repair does not resize a
   port buffer for an output's slew limit, and the kit's smallest buffer drove the 30 fF at up to
   193 ps on the placed partition, BUFx6f at 72 ps and BUFx8 at 62 ps.
+* The top buffers every return output (``rt_*``) at the partition pin with a BUFx8, so that the
+  partition drives a short stub and the wire across the band to the crossbar is the top's. The
+  partition's own timing sees that wire only as its 30 fF, and in flow run 29 it took 27.1 ps
+  from ``u_bank7``'s output buffer to ``u_crossbar/_2208_/A2``, which put the partition over its
+  240 ps share of the return crossing on all eight instances, by 9.6 to 26.5 ps, while its own
+  timing met the share.
 
 Parts of a crossing at SS
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -665,7 +680,12 @@ guarantees after its mean clock before an output changes.
   spare. The partition holds its free-row outputs 60 ps past its mean clock (50 ps and the
   10 ps of hold uncertainty). Its own hold repair adds the delay where a register and its
   output buffer are faster; it does so only with the 1 fF hold load above, since with 30 fF it
-  saw the outputs 31.6 ps slower than the top's 2 fF nets make them (flow run 25).
+  saw the outputs 31.6 ps slower than the top's 2 fF nets make them (flow run 25). The flat
+  split measured the free-row hold 19.7 ps below the partition's own timing in flow run 29
+  (``fr_live`` of ``u_bank1``: +14.0 ps in the partition's sign-off at FF, -5.7 ps in the split),
+  since each takes its own clock reference, so the partition's global-route repair holds the
+  free-row outputs to 30 ps of hold rather than 10 ps. Which of the two references is off by
+  how much has not been taken apart; that is an open item.
 * ``rt_*``: -10 ps. The top's part of the return hold had 0.5 ps at FF with a zero minimum
   (``u_bank4``) and the partition's 21 ps.
 
