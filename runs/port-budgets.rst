@@ -723,3 +723,36 @@ Before and after, run 23 (release 1.0's constraints) against run 29, generated b
 
 2 groups miss in run 29.
 
+
+Causes of run 29's three failures
+---------------------------------
+
+Each was taken apart on run 29's databases (``build/`` of that run) in sessions of ``sta`` and
+``openroad`` run by hand; their scripts are not part of the repository.
+
+* **Insertion delay, top balance early -50.8 ps.** The early flops are
+  ``u_walker0/u_fetch/u_stepper/balance[*]_reg`` behind one clock gate. At the clock-tree stage,
+  on the placement's estimated wires, the same flop was at 387.4 ps and the partition flops'
+  expected mean at 415.5 ps (-28.1 ps); on the routed wires it came to 367.2 ps, about 20 ps
+  earlier, while the partition pins came 6 to 11 ps earlier. The delay trim of the top's clock
+  only takes delay away, so nothing lifted a branch that was early at the clock-tree stage.
+  Fix (e4e5148): a delay pad (BUFx4) ahead of any branch whose flops all come more than 15 ps
+  early of the expected mean at the clock-tree stage. On run 29's placed top it put 20 pads in
+  and took the earliest top flop to -11.5 ps at that stage.
+* **Hand-off check, ``scan_en`` setup 23.9 ps short.** The flat path to
+  ``u_bank7/g_queue[0].u_queue/entry_data[1][77]_reg/SE`` enters ``u_bank7/scan_en`` at a 130.2 ps
+  slew (a BUFx2 of the top's repair with seven loads) and meets an HB4xp67 delay cell first
+  (127.6 ps). The partition's view states one setup figure for the pin, written at its driving
+  cell's edge. On the routed partition alone, the arrival at that flop grows by 35.7 ps from an
+  ideal edge to 130 ps of input slew, about 0.24 ps a ps. Fix (e4e5148): the view limits
+  ``scan_en`` to 60 ps, and the top's repair and sign-off hold the pin to it.
+* **Budgets, ``rt_*`` setup.** The worst path of ``u_bank7`` runs from its output buffer
+  ``output3495`` (BUFx8, 21.6 fF, 45.3 ps) over 27.1 ps of the top's wire to
+  ``u_crossbar/_2208_/A2``, which the split counts with the partition. Fix (e4e5148): a BUFx8 of
+  the top at each ``rt_*`` pin, so that the partition drives a stub (1,056 buffers).
+* **Budgets, ``fr_*`` hold.** ``u_bank1``'s worst path ends at ``u_distributor/u_free/_1044_/B``
+  through ``fr_live[1]``: -5.7 ps in the split, +14.0 ps in the partition's own sign-off at FF,
+  where the reference register is
+  ``g_queue[3].u_queue/entry_data[0][477]_reg`` at 133.3 ps and the split's late mean inside the
+  partition is 148.0 ps from the pin. Where that 14.7 ps comes from was not taken apart. Fix
+  (e4e5148): global route repairs the ``fr_*`` outputs to 30 ps of hold, not 10 ps.
