@@ -277,8 +277,8 @@ from its port within 2%, and each one that does not is listed with that path.
 Open items
 ----------
 
-Flow run 29, the clean build of release 1.1's candidate 98e2fa1, gives ``SIGNOFF PASS`` at both
-levels (27 and 28 passed); the tables of this document are generated from it.
+Flow run 30, the clean build of release 1.1 (e4e5148), gives ``SIGNOFF PASS`` at both levels (27
+and 28 passed); the tables of this document are generated from it.
 Flow run 23 is a clean build of both levels (runs/closure-build.rst, Clean build). Its partition
 gives ``SIGNOFF PASS`` (27 passed). Its top met every figure that sign-off judges: setup +20.6 ps
 at SS, hold +1.8 ps at FF (+20.5 ps at SS), no slew, capacitance or fanout miss, routing, LVS and
@@ -288,19 +288,17 @@ the clean build of a2a9e38, gives ``SIGNOFF PASS`` at both levels (28 passed at 
 following stay open.
 
 * The partition SDC's port budgets miss on 27 groups at SS and 5 at FF on release 1.0 (flow run
-  23), although flat slack is positive on every group (Budgets, above). On 98e2fa1 (flow run 29),
-  with the split, pin limits, budgets and port buffers of release 1.1, 8 items miss at SS and 5
-  at FF, on two groups: the partition's share of ``rt_*`` is over its 240 ps by 9.6 to 26.5 ps
-  on all eight partitions, and its share of the ``fr_*`` hold under its -50 ps by 1.6 to 5.7 ps
-  on five (runs/port-budgets.rst).
-* On flow run 29 the top's SS Liberty gives ``scan_en`` a setup arc 23.9 ps (2.4%) under the
-  flat path, one arc of 761 outside the 2% that ``make handoff-check`` allows. Its cause is not
-  yet analyzed. The chip's constraints give ``scan_en`` ten cycles (Hand-off views, above), far more than the arc.
-* On flow run 29 one top flop is clocked 50.8 ps before the partitions' mean at SS, against the
-  50 ps window (``make insertion-delay``). Its cause is not yet analyzed.
+  23), although flat slack is positive on every group (Budgets, above). On release 1.1 (flow run
+  30) one item misses: the top's share of ``rt_*`` on ``u_bank3``, 13.7 ps over its 760 ps, with
+  21.3 ps of flat slack. The top's buffers at the ``rt_*`` pins put the wire to the crossbar in
+  the top's share (runs/port-budgets.rst).
+* The hand-off check passes on flow run 30 (761 of 761 arcs within 2%) with the partition's view
+  holding ``scan_en`` to 60 ps; on flow run 29, at 130 ps, the ``scan_en`` setup arc was 23.9 ps
+  short. The view's input arcs are written at its driving cell's edge, so an input driven near
+  its 300 ps limit carries such an error.
 * The partition's views of release 1.1 limit the slew at its inputs to 300 ps and the load on its
   outputs to 30 fF. A top built against release 1.0's views drives partition inputs at up to
   about 500 ps on its routed wires, over the kit's 320 ps, which no check of either level sees.
-  On flow run 29 the top's worst slew is 312.8 ps against 320 ps, its worst partition output net
-  27.11 fF, and its worst hold at FF +6.8 ps.
+  On flow run 30 the top's worst slew is 313.8 ps against 320 ps (its ECO stage's log) and its
+  worst hold at FF +8.1 ps.
 * The SRAM views are typical only, so every SRAM figure is an estimate.

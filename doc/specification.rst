@@ -665,8 +665,10 @@ partition part (308 ps) add up to more than the cycle, on different pins. Its bu
 top what its return paths need and the partition 240 ps. In flow run 25, with the pin limits in
 the views, the top's part fell to at most 740 ps (+19.6 ps on ``u_bank3``) and the partition's to
 at most 279 ps, still 39.4 ps over. Its output buffers then drove the 30 fF at a 164 ps slew, and
-the 80 ps slew limit on the outputs takes most of that away; the next routed build measures
-whether it is enough, and the group stays open until it is.
+the 80 ps slew limit on the outputs takes most of that away. In flow run 29 the partition's share
+was still over by up to 26.5 ps, 27.1 ps of it the top's wire to the crossbar; with the top's
+buffers at the pins (flow run 30) the partition's share passes on all eight by at least 6.4 ps,
+and the top's share misses on ``u_bank3`` by 13.7 ps, which stays open.
 
 Minimum delays
 ^^^^^^^^^^^^^^
