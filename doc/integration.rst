@@ -290,8 +290,11 @@ following stay open.
 * The partition SDC's port budgets miss on 27 groups at SS and 5 at FF on release 1.0 (flow run
   23), although flat slack is positive on every group (Budgets, above). On release 1.1 (flow run
   30) one item misses: the top's share of ``rt_*`` on ``u_bank3``, 13.7 ps over its 760 ps, with
-  21.3 ps of flat slack. The top's buffers at the ``rt_*`` pins put the wire to the crossbar in
-  the top's share (runs/port-budgets.rst).
+  21.3 ps of flat slack (flow runs 30 and 31). The top's buffer at ``u_bank3``'s ``rt_tag[1]`` pin drives
+  39.4 fF over the band to the crossbar, and the top's repair leaves that net alone, since the
+  top is timed against the partition's actual output arrival, 35.0 ps before the budget. A top
+  that integrates this partition should be closed with the partition's outputs at their
+  budgeted arrival, not at the view's (runs/port-budgets.rst, Flow run 31).
 * The hand-off check passes on flow run 30 (761 of 761 arcs within 2%) with the partition's view
   holding ``scan_en`` to 60 ps; on flow run 29, at 130 ps, the ``scan_en`` setup arc was 23.9 ps
   short. The view's input arcs are written at its driving cell's edge, so an input driven near

@@ -546,7 +546,7 @@ without breaking the other. ``make budgets`` checks the split against flat timin
 routed levels, at SS for setup and at FF for hold, on all eight instances.
 
 How the split is measured
-^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The net that crosses a partition pin belongs to the side that drives it, so the split lies at
   the first cells past the pin: inside the partition for an input, in the top for an output.
@@ -584,7 +584,7 @@ How the split is measured
   timing met the share.
 
 Parts of a crossing at SS
-^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Clocks: the top's registers are balanced to the partitions' within -50 to +45 ps (section
   Clock). The partition's port registers hang on its ungated register branch, up to about
@@ -599,7 +599,7 @@ Parts of a crossing at SS
 * Uncertainty: 30 ps for setup and 10 ps for hold, in the partition's share.
 
 Budgets in the func mode
-^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each share is the worst instance's part of the path plus a margin. The measured parts are those
 of the routed levels of flow run 23, split as above. The margin left on each side is listed with
@@ -668,10 +668,18 @@ at most 279 ps, still 39.4 ps over. Its output buffers then drove the 30 fF at a
 the 80 ps slew limit on the outputs takes most of that away. In flow run 29 the partition's share
 was still over by up to 26.5 ps, 27.1 ps of it the top's wire to the crossbar; with the top's
 buffers at the pins (flow run 30) the partition's share passes on all eight by at least 6.4 ps,
-and the top's share misses on ``u_bank3`` by 13.7 ps, which stays open.
+and the top's share misses on ``u_bank3`` by 13.7 ps, which stays open (flow runs 30 and 31). Its
+cause is one net of the top: the buffer at ``u_bank3``'s ``rt_tag[1]`` pin drives 39.4 fF over the band to the
+crossbar, 64.1 ps of wire with a 196.4 ps slew at the far end, and the top's repair leaves it,
+since the top is timed against the partition's actual output arrival, 35.0 ps before the
+budget's split; with the outputs at their budget, the top's own timing of that path is -17.5 ps.
+The worst top part (773.7 ps on ``u_bank3``) and the worst partition part (233.6 ps on
+``u_bank6``) add up to more than the 970 ps left after the uncertainty, so no other split would
+serve. Closing it needs a top closed against the shares: the top's flow would give every
+partition output its budgeted arrival, so that its repair works to the share.
 
 Minimum delays
-^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~
 
 Minimum delays are zero, with two exceptions. A negative one is a time that the partition
 guarantees after its mean clock before an output changes.
@@ -692,7 +700,7 @@ guarantees after its mean clock before an output changes.
   (``u_bank4``) and the partition's 21 ps.
 
 Shift mode
-^^^^^^^^^^
+~~~~~~~~~~
 
 Scan shift runs at 10 ns. The scan ports' top share is the block's own 40% (4 ns) at its scan ports
 plus the band's wire, which took 216 ps over the block's share in the func mode, or a chain's hop
@@ -703,7 +711,7 @@ with the period. ``make budgets`` splits the func mode only. The shift budgets a
 partition's sign-off, and the paths through them by the flat timing in the shift mode.
 
 Scan ports in the func mode
-^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the func mode the scan ports carry no data, but their paths are timed all the same:
 ``scan_out`` is driven by a functional register, and the kit's scan flops check their scan input

@@ -337,7 +337,7 @@ stages). Run 20 had needed 53 minutes for the top router's first pass alone; the
 adjustments of run 22 bring the whole top detailed routing to 43 minutes.
 
 Verdicts
-^^^^^^^^
+~~~~~~~~
 
 ::
 
@@ -362,7 +362,7 @@ failed), insertion delay (every item passed) and flat timing (every group passed
 ``make budgets`` failed on 27 group budgets at SS and 5 at FF (below).
 
 Each class, before and after
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +435,7 @@ the one at loading 8.3 ps above it. The outputs changed with routing and are not
 the same way.
 
 Hold repair and area
-^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Hold buffers (logs of run 23; ``make area-shares`` for the points)
    :header-rows: 1
@@ -462,7 +462,7 @@ the scan repeaters 0.07. The top's points are of its core less the partitions: l
 flops 3.75, repair 1.43, hold 1.17, clock tree 0.84, ports 0.35.
 
 Budgets
-^^^^^^^
+~~~~~~~
 
 ``make budgets`` splits each flat path at the partition's mean flop clock and compares the two
 parts with the partition SDC's input and output delays. Flat slack is positive on every group,
@@ -473,7 +473,7 @@ to 80.1 ps over its 300 ps, on the hold buffers at the partition's inputs; the t
 integration notes, Budgets; ``signoff/pending`` lists the class.
 
 Hand-off views
-^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~
 
 ``make handoff handoff-check`` on run 23's final databases (in the same clone, after a2a9e38 was
 pulled; the hand-off's inputs are unchanged by it) wrote, for each level, the GDS, the LEF

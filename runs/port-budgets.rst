@@ -972,4 +972,119 @@ Before and after, run 23 (release 1.0's constraints) against run 30, generated b
      - +29.9 (bank 0)
      - +13.5 (bank 0)
 
-1 groups miss in run 30.
+1 group misses in run 30.
+
+Flow run 31: run 30 repeated on a new machine, and the ``u_bank3`` return path
+------------------------------------------------------------------------------
+
+Run 30's databases were lost with its machine. Flow run 31 is ``make -j2 -k signoff`` in a fresh
+clone of 2742119 with an empty ``build/``; the flow and constraints of 2742119 are those of
+e4e5148, since the commits between them change only documents and ``runs/``. ``signoff`` was
+version 1.6d. It ran from 19:05 to 23:10 (4 h 5 min), slower than run 30 on every stage (the partition's
+detailed route 31.7 min against 22.7); from 22:42 the analysis below and a trial run shared the
+machine with its last steps.
+
+Verdict lines, as printed::
+
+   SIGNOFF PASS tpa_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS jadraque_tpa: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every figure that run 30's record gives came out the same: the partition's cell area
+(3,374.86 um2) and power (8.99 mW), the top's 10,411 hold buffers at global route and its
+71,558 cells, the top's setup (+11.1 ps) and hold (+8.1 ps) at sign-off, flat timing (+15.0 ps
+setup at SS, +5.4 ps hold at FF), insertion delay (-29.1 and +31.9 ps at SS), scan shift (5/0
+and 17/0), four-state, layout metrics, request to data (``FIGURE req_to_data_max_cycles 8``,
+2.880 triangles per cycle), the hand-off check (761 of 761 arcs) and ``make budgets`` (the one
+item below, the same figure). ``make`` exited with Error 2, on ``make budgets`` alone.
+
+Stage times (``scripts/stage_times.py``), in minutes: partition synthesis 0.7, floorplan 0.4,
+global placement 1.4, detailed placement 1.0, clock tree 2.4, global route 6.3, detailed route
+31.7, finish 0.4, GDS 1.2, views 2.0; top synthesis 1.0, floorplan 1.5, global placement 11.2,
+detailed placement 2.3, clock tree 6.4, global route 70.2, detailed route 53.7, ECO 6.3,
+finish 0.7, GDS 17.2.
+
+Cause of the return-crossing miss on ``u_bank3``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Read on run 31's final databases: ``make budgets``, then flat timing at SS
+(``report_checks -through`` each partition's ``rt_*`` pins, with the clock paths expanded), the
+top's own timing against the partition's view with run 31's SPEF, and the pin buffers' places on
+run 31's clock-tree database.
+
+* The worst return path of every partition ends at the enable of a walker's reorder-buffer clock
+  gate (``u_rob/clock_gate_1/ENA``). The gate sits high in the clock tree: its clock arrives at
+  247.6 ps at SS, against the partitions' mean register clock of 386 to 400 ps that the budgets
+  count from, and its enable setup is 87.1 ps at the 175.5 ps slew that its ``NAND2x1`` driver
+  gives it. These parts are the same for every partition.
+* ``u_bank0`` and ``u_bank3`` both reach ``u_walker3/u_rob/clock_gate_1`` through the same
+  crossbar cell (``u_crossbar/_1963_``, an AO222x2), with 97.9 and 21.3 ps of flat slack. The
+  76.6 ps between them is:
+
+  .. list-table:: The two worst return paths into ``u_walker3/u_rob/clock_gate_1``, flat at SS (ps)
+     :header-rows: 1
+
+     * - Part
+       - ``u_bank0``
+       - ``u_bank3``
+       - Difference
+     * - clock at the return register (``u_return/rt_tag[1]_reg/CLK``)
+       - 415.2
+       - 425.5
+       - +10.3
+     * - register, inverter and the partition's output buffer
+       - 136.2
+       - 135.8
+       - -0.4
+     * - the top's BUFx8 at the pin (``partition_output_*``) and its load
+       - 33.7 (15.5 fF)
+       - 34.6 (39.4 fF)
+       - +0.9
+     * - wire from that buffer to the crossbar cell, and the slew there
+       - 14.2 (52.5)
+       - 64.1 (196.4)
+       - +49.9
+     * - the crossbar cell (AO222x2) at that slew
+       - 55.6
+       - 71.6
+       - +16.0
+     * - the rest, crossbar to the gate's enable
+       - 381.4
+       - 381.4
+       - 0
+     * - flat slack
+       - 97.9
+       - 21.3
+       - -76.6
+
+* So the miss lies in one net of the top: the BUFx8 at ``u_bank3``'s ``rt_tag[1]`` pin drives 39.4 fF over the
+  band to the four walkers' slices of the crossbar, and the far end sees 196.4 ps of slew. The
+  pin buffers of ``u_bank3`` and ``u_bank7``, the two partitions at the south end of the die,
+  lie 106 to 108 um from their crossbar loads on the average and up to 147 um; those of
+  ``u_bank1`` and ``u_bank5``, 26 um and up to 64 um (run 31's clock-tree database). The net's
+  slew is within the top's repair margin (35% under 320 ps, 208 ps), so the electrical repair
+  leaves it alone.
+* The top's repair does not see the budget. The top is timed against the partition's view, in
+  which ``u_bank3``'s return outputs arrive when that partition's layout makes them arrive, 35.0
+  ps before the budget's split on this pin (flat slack 21.3 ps = the partition's 35.0 ps - the
+  top's 13.7 ps). In the top's own timing this path is +11.1 ps, the top's worst setup path
+  (``signoff``: +11.1 ps). With the same outputs given their budgeted arrival, an input delay of
+  428.0 ps from ``u_bank3/clk`` (596.3 ps, the split of ``make budgets``), the top's own timing
+  gives -17.5 ps on the same path. The top was closed against what the partition delivers, not
+  against its share, and nothing in its flow asked for more.
+* The buffers at the pins (e4e5148) cost the path one stage: flat slack on ``u_bank3``'s return
+  crossing fell from 69.3 ps (run 29) to 21.3 ps, and the top's worst setup from +39.4 to
+  +11.1 ps, since the pin buffer adds its 34.6 ps and the wire to the crossbar stays as long.
+* No split of the cycle serves all eight partitions with these layouts: the worst top part
+  (773.7 ps, ``u_bank3``) and the worst partition part (233.6 ps, ``u_bank6``) add up to 1,007.3
+  ps against the 970 ps left after the uncertainty. They lie on different pins and partitions,
+  which is why flat slack is positive everywhere.
+
+What would close it, not done in this release: close the top against the stated shares. The
+top's flow, and not its sign-off or the views, would give every partition output its budgeted
+arrival (an input delay from the partition's clock pin: the partition's early mean register
+clock plus the cycle less the uncertainty and the top's share), so that repair at the clock
+tree and at global route buffers the long return nets or strengthens the walkers' enable logic
+until the top's share holds on every partition. The probe above shows that OpenSTA takes such a
+delay on the view's output pins. The partition's early mean register clock would come from the
+partition's routed database with its views. A repeater halfway along each south partition's
+return nets, in place of the buffer at the pin, is the other way; both need a clean build.

@@ -386,6 +386,28 @@ off.
      - 71,558
      - 10,250
      - port-budgets
+   * - 31
+     - tpa_bank
+     - GDS and whole sign-off (PASS), from a clean checkout
+     - +15.0
+     - 0
+     - +5.1
+     - none
+     - 0
+     -
+     - 3,375
+     - port-budgets
+   * - 31
+     - jadraque_tpa
+     - GDS and whole sign-off (PASS), from a clean checkout
+     - +11.1
+     - 0
+     - +8.1
+     - none
+     - 0
+     - 71,558
+     - 10,250
+     - port-budgets
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -429,3 +451,6 @@ Run 29 is the same in a fresh clone of 98e2fa1: both levels ``SIGNOFF PASS`` in 
 own checks insertion delay, budgets and the hand-off check failed (runs/port-budgets.rst).
 Run 30 is the same in a fresh clone of e4e5148, the release 1.1 commit: both levels ``SIGNOFF
 PASS`` in 3 h 38 min; of the own checks only budgets failed, on one item (runs/port-budgets.rst).
+Run 31 is run 30 repeated in a fresh clone of 2742119 (the flow and constraints of e4e5148) on a
+new machine, with ``signoff`` 1.6d: the same verdicts and figures; its databases served to take
+apart the one budget item that run 30 left open (runs/port-budgets.rst).

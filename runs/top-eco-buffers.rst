@@ -1,5 +1,5 @@
 Top ECO: port timing on the routed wires, and buffers that did not route (runs 18 and 19)
-========================================================================================
+=========================================================================================
 
 Top sign-off run 5 (flow run 17) left hold at -19.3 ps at SS on two scan-input endpoints
 (``scan_in[5]`` through its port buffer into ``u_walker1/u_rob/rows[0][97]_reg/SI``) and slew at
@@ -29,7 +29,7 @@ parasitics, so global-route hold repair under-counts the ports in the same way; 
 ``load_stage`` changes an input of every stage of both levels and needs a rebuild.
 
 Buffers with an incremental route (run 18, stopped twice)
---------------------------------------------------------
+---------------------------------------------------------
 
 ``flow/stages/eco_buffers.tcl`` adds what Vt exchange cannot: hold buffers
 (``repair_timing -hold``, 10 ps margin) and, for a net still over its slew limit, one buffer at

@@ -89,7 +89,7 @@ def main():
         for value in cells[1:]:
             print("     - " + value)
     print()
-    print(f"{misses} groups miss in {args.after_name}.")
+    print(f"{misses} group{'' if misses == 1 else 's'} miss{'es' if misses == 1 else ''} in {args.after_name}.")
 
 
 if __name__ == "__main__":

@@ -20,7 +20,9 @@ a2a9e38 removes them.
 Release 1.1, which makes the partition port budgets a contract that both levels meet, is commit
 e4e5148. Its clean build, flow run 30, gave `SIGNOFF PASS` at both levels in 3 h 38 min, and every
 own check passed but one budget item, which stays open in `signoff/pending`, so `make signoff`
-still exits non-zero (section Release 1.1, below).
+still exits non-zero (section Release 1.1, below). Flow run 31, the same build on a new machine,
+repeated run 30's figures, and on its databases the cause of that item is taken apart
+(runs/port-budgets.rst, Flow run 31).
 
 The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
 Later RTL changes need a reason from a report, a review or a failing test. One was made and taken
@@ -56,8 +58,19 @@ break a path that passes today only because the other side has slack to spare. I
 e4e5148; the commits after it change only documents and `runs/`. Its clean build, flow run 30,
 signs off both levels and passes every own check but one item of `make budgets`: the top's share
 of the return crossing on `u_bank3`, 13.7 ps over, with 21.3 ps of flat slack. After four
-changes aimed at that group it stays in `signoff/pending` with its figure, and `make signoff`
-exits non-zero on it.
+changes aimed at that group it stays in `signoff/pending` with its figure and its cause, and
+`make signoff` exits non-zero on it.
+
+The cause, read on flow run 31's databases: the top's BUFx8 at `u_bank3`'s `rt_tag[1]` pin drives
+39.4 fF across the band to the crossbar, with 64.1 ps of wire and a 196.4 ps slew at the far
+end, and the top's repair leaves that net alone. The top is timed against the partition's view,
+in which `u_bank3`'s outputs arrive 35.0 ps before the budget's split; its own timing of the
+path is +11.1 ps, its worst setup path, and -17.5 ps with the outputs at their budgeted arrival.
+The top was closed against what the partition delivers rather than its share. No other split
+would serve, since the worst top part (773.7 ps, `u_bank3`) and the worst partition part (233.6
+ps, `u_bank6`) add up to more than the 970 ps left after the uncertainty. A top flow that gives
+each partition output its budgeted arrival would make the top's repair work to its share; that
+is the next change, and it needs a clean build.
 
 What changes against 1.0 (specification, Partition port budgets; runs/port-budgets.rst):
 
@@ -95,6 +108,7 @@ What changes against 1.0 (specification, Partition port budgets; runs/port-budge
 | flow run 25b, the top from global route on run 25's partition | 2a78675 | run 25's | `SIGNOFF FAIL`, 27 passed; failed: slack (hold -0.9 ps at FF on 1 of 23,957 endpoints); electrical passes with the pin limits | the same three groups, 9 and 7 items |
 | flow run 29, clean | 98e2fa1 | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | 8 items missed at SS, 5 at FF |
 | flow run 30, clean, release 1.1 | e4e5148 | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | 1 item missed at SS, none at FF |
+| flow run 31, clean, on a new machine | 2742119 (the flow of e4e5148) | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | 1 item missed at SS, none at FF: the same item and figure |
 
 Flow run 30 is `make -j2 -k signoff` in a fresh clone of e4e5148 with an empty `build/`, 14:30 to
 18:08 (runs/port-budgets.rst, Flow run 30):
@@ -176,10 +190,10 @@ of its earlier candidate 98e2fa1 (runs/port-budgets.rst).
 | Block power on the top bench workload | | 94.9 mW (run 23: 92.8 mW) | top sign-off in flow run 30 |
 | DRC | no class of error beyond a stock block's | none at either level; partition 18,507 markers in 14 rules that stock blocks break too, top 79,978 in 19 such rules (on 140 of 700 windows) | sign-off of both levels in flow run 23 |
 | Routing and LVS | no marker, no short | none at either level (partition 7 detailed-routing passes, top 8, each ending at 0 violations) | sign-off of both levels in flow run 23 |
-| `make signoff` from a clean checkout | at most 5 hours | 2 h 33 min (run 23), 2 h 39 min (run 24), 2 h 59 min with the hand-off views and check (run 29, exit non-zero on three own checks), 3 h 38 min (run 30, exit non-zero on one budget item) | flow runs 23, 24, 29 and 30 |
+| `make signoff` from a clean checkout | at most 5 hours | 2 h 33 min (run 23), 2 h 39 min (run 24), 2 h 59 min with the hand-off views and check (run 29, exit non-zero on three own checks), 3 h 38 min (run 30, exit non-zero on one budget item), 4 h 5 min (run 31, the same, on a slower machine) | flow runs 23, 24, 29, 30 and 31 |
 | Scan shift through every chain | every chain | partition 4 of 4 chains; top 16 of 16 (53,297 flops, through the partitions' chains) | `make scan-shift-bank` and `make scan-shift-top` in flow run 23 |
-| Hand-off Liberty against flat timing | each input arc within 2% at SS | 761 of 761 on run 23; **760 of 761 on run 29: missed**, `scan_en` setup 23.9 ps (2.4%) under the flat path | `make handoff-check` in flow runs 23 and 29 |
-| Port budgets of the partition SDC against flat timing | each budget met | 27 group budgets missed at SS and 5 at FF on release 1.0's constraints (run 23); 9 and 7 on 7ff6d79's (run 25); 8 and 5 on 98e2fa1's (run 29), on two groups: missed | `make budgets` in flow runs 23, 25 and 29 |
+| Hand-off Liberty against flat timing | each input arc within 2% at SS | 761 of 761 on runs 23, 30 and 31 (run 29: 760 of 761, `scan_en` setup 23.9 ps short, mended in e4e5148) | `make handoff-check` in flow runs 23, 29, 30 and 31 |
+| Port budgets of the partition SDC against flat timing | each budget met | **1 item missed at SS, none at FF** on release 1.1 (runs 30 and 31): the top's share of `rt_*` on `u_bank3`, 13.7 ps over; 27 and 5 on release 1.0's constraints (run 23); 9 and 7 on 7ff6d79's (run 25); 8 and 5 on 98e2fa1's (run 29) | `make budgets` in flow runs 23, 25, 29, 30 and 31 |
 
 Request to data per bank, in cycles, without contention (limit 9), from `make req-to-data` on
 c408866 in flow run 23 and on the release commit a2a9e38 in flow run 24, which gave the same lines: the `latency` run (one job at a time) and the `workload` run. Only
@@ -208,10 +222,12 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
 
 ## Open items and known weaknesses
 
-- `make budgets` fails on release 1.1 (run 30) on one item: the top's share of `rt_*` on
-  `u_bank3`, 13.7 ps over its 760 ps, with 21.3 ps of flat slack. The top's buffers at the `rt_*`
-  pins moved the wire to the crossbar, and the buffer's delay, into the top's share; the path has
-  not been taken apart. On release 1.0 (run 23) 27 items missed at SS and 5 at FF, on run 29 8
+- `make budgets` fails on release 1.1 (runs 30 and 31) on one item: the top's share of `rt_*`
+  on `u_bank3`, 13.7 ps over its 760 ps, with 21.3 ps of flat slack. The cause is the top's net
+  from the buffer at `u_bank3`'s `rt_tag[1]` pin to the crossbar (39.4 fF, 64.1 ps of wire), which the top's
+  repair leaves alone because it times the partition's outputs at their actual arrival, 35.0 ps
+  before the budget (section Release 1.1). The top's flow does not yet give partition outputs
+  their budgeted arrival. On release 1.0 (run 23) 27 items missed at SS and 5 at FF, on run 29 8
   and 5. The tables are in the integration notes and runs/port-budgets.rst.
 - Why the flat split measured the `fr_*` hold about 20 ps below the partition's own timing in
   run 29 (two clock references, 14.7 ps apart on `u_bank1`) is not taken apart; the partition's
@@ -220,7 +236,9 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
   buffers in run 30 (run 29: 6,329; run 23: 1,586), and global route took 67.4 minutes (run 29:
   41.6); the top's hold at FF landed at +8.1 ps.
 - The top's setup at sign-off fell from +39.4 ps (run 29) to +11.1 ps (run 30) with the buffers
-  at the `rt_*` pins; which paths set it has not been read.
+  at the `rt_*` pins. Its worst path is the `u_bank3` return path above, into the enable of
+  `u_walker3/u_rob/clock_gate_1`, where the pin buffer adds a stage (34.6 ps) and the wire to the
+  crossbar stays as long; on that crossing flat slack fell from 69.3 ps (run 29) to 21.3 ps.
 - The partition's view states one setup figure per input, written at its driving cell's edge;
   the hand-off check passes with `scan_en` held to 60 ps, but any input driven near the 300 ps
   limit carries the same kind of error (about 0.24 ps a ps through a delay cell).
