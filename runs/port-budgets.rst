@@ -980,9 +980,9 @@ Flow run 31: run 30 repeated on a new machine, and the ``u_bank3`` return path
 Run 30's databases were lost with its machine. Flow run 31 is ``make -j2 -k signoff`` in a fresh
 clone of 2742119 with an empty ``build/``; the flow and constraints of 2742119 are those of
 e4e5148, since the commits between them change only documents and ``runs/``. ``signoff`` was
-version 1.6d. It ran from 19:05 to 23:10 (4 h 5 min), slower than run 30 on every stage (the partition's
-detailed route 31.7 min against 22.7); from 22:42 the analysis below and a trial run shared the
-machine with its last steps.
+version 1.6d. It ran from 19:05 to 23:10 (4 h 5 min), slower than run 30 on every stage (the
+partition's detailed route 31.7 min against 22.7); from 22:42 the analysis below and a trial run
+shared the machine with its last steps.
 
 Verdict lines, as printed::
 
@@ -1056,8 +1056,9 @@ run 31's clock-tree database.
        - 21.3
        - -76.6
 
-* So the miss lies in one net of the top: the BUFx8 at ``u_bank3``'s ``rt_tag[1]`` pin drives 39.4 fF over the
-  band to the four walkers' slices of the crossbar, and the far end sees 196.4 ps of slew. The
+* So the miss lies in one net of the top: the BUFx8 at ``u_bank3``'s ``rt_tag[1]`` pin drives
+  39.4 fF over the band to the four walkers' slices of the crossbar, and the far end sees
+  196.4 ps of slew. The
   pin buffers of ``u_bank3`` and ``u_bank7``, the two partitions at the south end of the die,
   lie 106 to 108 um from their crossbar loads on the average and up to 147 um; those of
   ``u_bank1`` and ``u_bank5``, 26 um and up to 64 um (run 31's clock-tree database). The net's
@@ -1072,8 +1073,9 @@ run 31's clock-tree database.
   gives -17.5 ps on the same path. The top was closed against what the partition delivers, not
   against its share, and nothing in its flow asked for more.
 * The buffers at the pins (e4e5148) cost the path one stage: flat slack on ``u_bank3``'s return
-  crossing fell from 69.3 ps (run 29) to 21.3 ps, and the top's worst setup from +39.4 to
-  +11.1 ps, since the pin buffer adds its 34.6 ps and the wire to the crossbar stays as long.
+  crossing fell from 69.3 ps (run 29) to 21.3 ps, since the pin buffer adds its 34.6 ps and the
+  wire to the crossbar stays as long, and the top's worst setup, now this path, from +39.4 to
+  +11.1 ps. Run 29's databases are gone, so its worst top path was not compared.
 * No split of the cycle serves all eight partitions with these layouts: the worst top part
   (773.7 ps, ``u_bank3``) and the worst partition part (233.6 ps, ``u_bank6``) add up to 1,007.3
   ps against the 970 ps left after the uncertainty. They lie on different pins and partitions,
@@ -1088,3 +1090,15 @@ until the top's share holds on every partition. The probe above shows that OpenS
 delay on the view's output pins. The partition's early mean register clock would come from the
 partition's routed database with its views. A repeater halfway along each south partition's
 return nets, in place of the buffer at the pin, is the other way; both need a clean build.
+
+Budgeted arrivals alone would not act at global route. On run 31's global-route database, with
+``u_bank3``'s return outputs at their budgeted arrival (424.6 ps after the clock pin: the early
+mean register clock inside, 214.6 ps, plus 1,000 - 30 - 760), the global-route estimate gives the
+same path +44.3 ps, above the stage's 40 ps repair margin, against -17.5 ps on the extracted
+wires. The 61.8 ps lie in the estimate: the net from the pin buffer to the crossbar is 28.0 fF
+there and 39.4 fF routed (wire and crossbar cell 98.0 against 135.7 ps), the gate's clock
+259.6 against 247.6 ps, and the slower slews after it about 10 ps more. A top closed to its
+shares therefore needs that gap on the band's long nets closed too, or its repair of the
+return crossing done on the extracted wires, at the ECO stage. A trial top with the budgeted
+arrivals was started on run 31's partition and stopped during its global route once this
+figure was read.

@@ -70,7 +70,10 @@ The top was closed against what the partition delivers rather than its share. No
 would serve, since the worst top part (773.7 ps, `u_bank3`) and the worst partition part (233.6
 ps, `u_bank6`) add up to more than the 970 ps left after the uncertainty. A top flow that gives
 each partition output its budgeted arrival would make the top's repair work to its share; that
-is the next change, and it needs a clean build.
+is the next change, and it needs a clean build. At global route alone it would not act: there the
+estimate gives the same path +44.3 ps with the budgeted arrival, since it puts 28.0 fF on the net
+that routes to 39.4 fF, so the repair of the return crossing would have to use the extracted
+wires (ECO stage) or a corrected estimate (runs/port-budgets.rst, Flow run 31).
 
 What changes against 1.0 (specification, Partition port budgets; runs/port-budgets.rst):
 
