@@ -1008,8 +1008,10 @@ Cause of the return-crossing miss on ``u_bank3``
 
 Read on run 31's final databases: ``make budgets``, then flat timing at SS
 (``report_checks -through`` each partition's ``rt_*`` pins, with the clock paths expanded), the
-top's own timing against the partition's view with run 31's SPEF, and the pin buffers' places on
-run 31's clock-tree database.
+top's own timing against the partition's view with run 31's SPEF, the partition's own timing on
+its routed database, and the pin buffers' places on run 31's clock-tree database. The probes
+were ``report_checks`` in OpenROAD and OpenSTA sessions that load the stage as the flow does;
+they are not part of the flow.
 
 * The worst return path of every partition ends at the enable of a walker's reorder-buffer clock
   gate (``u_rob/clock_gate_1/ENA``). The gate sits high in the clock tree: its clock arrives at
@@ -1072,6 +1074,15 @@ run 31's clock-tree database.
   428.0 ps from ``u_bank3/clk`` (596.3 ps, the split of ``make budgets``), the top's own timing
   gives -17.5 ps on the same path. The top was closed against what the partition delivers, not
   against its share, and nothing in its flow asked for more.
+* The same path in the partition's own timing (the routed partition alone at SS, with its SDC,
+  30 fF on the output and the ports timed against its register nearest the mean clock):
+  ``u_return/rt_tag[1]_reg`` to ``rt_tag[1]`` is +45.0 ps against the 760 ps output delay,
+  where the split gives the partition 35.0 ps on that pin. The 10.0 ps between them: its output
+  buffer takes 57.4 ps into 30 fF there and 36.4 ps into the top's stub, 26.3 ps less in all
+  from the launch clock to the pin; and the window from the launch register's clock to the end
+  of the share is 207.0 ps there and 170.8 ps in the split, which counts from the early mean
+  register clock while the launch register's clock is late. The partition's own timing thus
+  meets its share with room on this pin, and the split agrees that it does.
 * The buffers at the pins (e4e5148) cost the path one stage: flat slack on ``u_bank3``'s return
   crossing fell from 69.3 ps (run 29) to 21.3 ps, since the pin buffer adds its 34.6 ps and the
   wire to the crossbar stays as long, and the top's worst setup, now this path, from +39.4 to
