@@ -52,14 +52,14 @@ repeated them (runs/closure-build.rst).
 
 ## Release 1.1 (e4e5148, one budget item open)
 
-Release 1.1 makes the partition's port budgets a contract that both levels meet, so that a
-partition revision that uses its whole share, or a top closed against the stated shares, cannot
-break a path that passes today only because the other side has slack to spare. Its commit is
-e4e5148; the commits after it change only documents and `runs/`. Its clean build, flow run 30,
-signs off both levels and passes every own check but one item of `make budgets`: the top's share
-of the return crossing on `u_bank3`, 13.7 ps over, with 21.3 ps of flat slack. After four
-changes aimed at that group it stays in `signoff/pending` with its figure and its cause, and
-`make signoff` exits non-zero on it.
+Release 1.1 makes the partition's port budgets a contract that both levels meet, so that a partition
+revision that uses its whole share, or a top closed against the stated shares, cannot break a path
+that passes today only because the other side has slack to spare. Its commit is e4e5148; the commits
+after it change only documents, `runs/` and one line of wording in the table generator
+`scripts/budget_compare.py`. Its clean build, flow run 30, signs off both levels and passes every
+own check but one item of `make budgets`: the top's share of the return crossing on `u_bank3`, 13.7
+ps over, with 21.3 ps of flat slack. After four changes aimed at that group it stays in
+`signoff/pending` with its figure and its cause, and `make signoff` exits non-zero on it.
 
 The cause, read on flow run 31's databases: the top's BUFx8 at `u_bank3`'s `rt_tag[1]` pin drives
 39.4 fF across the band to the crossbar, with 64.1 ps of wire and a 196.4 ps slew at the far
