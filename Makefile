@@ -18,6 +18,7 @@ help:
 	@echo "make place-top      jadraque_tpa to a placed database"
 	@echo "make signoff        both levels from a clean checkout to GDS, then sign-off"
 	@echo "make handoff        views of both levels for chip integration, from the final databases"
+	@echo "make correlation    global-route estimate against the extracted wires, with the fitted layer RC"
 
 check:
 	scripts/ci_checks.sh
@@ -149,6 +150,33 @@ flat-timing: $(FLAT_LEVELS)
 	  done; \
 	done; \
 	exit $$status
+
+# correlation of the global-route estimate with the extracted wires, on each level's global-route
+# and detailed-routed databases: one openroad session per mode and corner, then the fit and its
+# report (scripts/correlation.py), and the estimate once more with the fitted RC for the residual.
+# The fitted RC of a level is committed as flow/LEVEL/wire_rc.tcl where its settings use it.
+CORR_DIR := build/correlation
+CORRELATION_RUN ?= this build
+.PHONY: correlation
+correlation: build/tpa_bank/5_route.odb build/jadraque_tpa/5_route.odb
+	@set -e; for block in tpa_bank jadraque_tpa; do \
+	  out=$(CORR_DIR)/$$block; mkdir -p $$out $(CORR_DIR)/logs; \
+	  for corner in ss ff; do \
+	    for mode in estimate placement extracted; do \
+	      layers=$$([ $$mode-$$corner = estimate-ss ] && echo 1 || true); \
+	      BLOCK=$$block FLOW_CORNER=$$corner CORR_MODE=$$mode CORR_LAYERS=$$layers CORR_RC= CORR_OUT=$$out \
+	        $(OPENROAD) -log $(CORR_DIR)/logs/$${block}_$${mode}_$$corner.log scripts/correlation.tcl; \
+	    done; \
+	  done; \
+	  $(PYTHON) scripts/correlation.py --block $$block --dir $$out --fit-dir $$out --spef build/$$block/5_2_eco_routed.spef \
+	    --run "$(CORRELATION_RUN)" --report $(CORR_DIR)/$$block.first.rst --rc $(CORR_DIR)/$${block}_wire_rc.tcl; \
+	  for corner in ss ff; do \
+	    BLOCK=$$block FLOW_CORNER=$$corner CORR_MODE=estimate CORR_RC=$(CORR_DIR)/$${block}_wire_rc.tcl CORR_OUT=$$out/fitted \
+	      $(OPENROAD) -log $(CORR_DIR)/logs/$${block}_fitted_$$corner.log scripts/correlation.tcl; \
+	  done; \
+	  $(PYTHON) scripts/correlation.py --block $$block --dir $$out --fit-dir $$out/fitted --spef build/$$block/5_2_eco_routed.spef \
+	    --run "$(CORRELATION_RUN)" --report $(CORR_DIR)/$$block.rst --rc $(CORR_DIR)/$${block}_wire_rc.tcl; \
+	done
 
 # partition port budgets against flat timing, setup at ss and hold at ff
 budgets: $(FLAT_LEVELS)

@@ -20,7 +20,10 @@ jadraque_tpa_SDC ?= constraints/jadraque_tpa.func.sdc
 BANK_VIEWS := build/tpa_bank/views/tpa_bank.lef $(foreach corner,$(FLOW_CORNERS),build/tpa_bank/views/tpa_bank_$(corner).lib)
 BANK_EARLY_VIEWS := $(subst /views/,/early_views/,$(BANK_VIEWS))
 tpa_bank_VIEWS :=
-jadraque_tpa_VIEWS := $(BANK_VIEWS)
+# the top's stages also read the partition's budgets from its SDC, and the mean register clock
+# inside it, which its timing views write beside each Liberty file
+BANK_CLOCKS := $(foreach corner,$(FLOW_CORNERS),build/tpa_bank/views/tpa_bank_$(corner)_clock.tcl)
+jadraque_tpa_VIEWS := $(BANK_VIEWS) $(BANK_CLOCKS) $(tpa_bank_SDC)
 tpa_bank_GDS :=
 jadraque_tpa_GDS := build/tpa_bank/6_final.gds build/tpa_bank/views/tpa_bank.lef
 
@@ -42,7 +45,7 @@ FORCE:
 .PHONY: FORCE
 
 define block_rules
-$(1)_INPUTS := $$(FLOW_COMMON) flow/$(1)/setup.tcl $$($(1)_SDC) $$($(1)_VIEWS)
+$(1)_INPUTS := $$(FLOW_COMMON) flow/$(1)/setup.tcl $$($(1)_SDC) $$($(1)_VIEWS) $$(wildcard flow/$(1)/wire_rc.tcl)
 $(1)_RUN := BLOCK=$(1) FLOW_SDC=$$($(1)_SDC) FLOW_ROUTED=$$($(1)_ROUTED)
 
 build/$(1)/stamps/synth: $$(RTL_FILES) flow/common/platform.tcl flow/$(1)/setup.tcl flow/stages/synth.tcl FORCE
@@ -158,6 +161,8 @@ build/tpa_bank/$(1)/tpa_bank_%.lib: build/tpa_bank/stamps/$(1)
 	$$(tpa_bank_RUN) FLOW_VIEW=lib FLOW_CORNER=$$* FLOW_SOURCE=$(2) FLOW_VIEW_DIR=build/tpa_bank/$(1) $$(OPENROAD) \
 	  -log build/tpa_bank/logs/$(1)_$$*.log flow/stages/views.tcl
 endef
+build/tpa_bank/views/tpa_bank_%_clock.tcl: build/tpa_bank/views/tpa_bank_%.lib
+	@test -f $@ || { echo "$@ was not written with its view"; exit 1; }
 $(eval $(call bank_views,early_views,4_cts))
 $(eval $(call bank_views,views,6_final))
 

@@ -119,13 +119,21 @@ proc read_constraints {} {
 
 # clock wires are estimated on M5, where the tree is routed, in place of the platform's
 # average of all layers. M8 and M9 get the extraction rules' resistance, which the platform
-# leaves out and the power grid analysis needs.
+# leaves out and the power grid analysis needs. A block whose settings name a wire_rc_file then
+# takes each layer's RC, and the RC per um of the estimate from placement, from it: the figures
+# fitted to the extraction of its own routed wires (scripts/correlation.py, runs/correlation.rst).
 proc set_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_wire_rc -clock -layer M5
+  if {[info exists ::wire_rc_file]} {
+    if {![file exists $::wire_rc_file]} {
+      utl::error FLW 56 "the block's wire_rc_file $::wire_rc_file is missing"
+    }
+    source $::wire_rc_file
+  }
 }
 
 # the tree builder gives its nets a rule of double width and spacing on every layer. The tree is

@@ -25,7 +25,11 @@ repair_timing -setup -setup_margin 0 -max_utilization $repair_utilization
 # full on every scan shift path between them. The kit's delay cells, barred for synthesis and
 # setup repair, mend most of those with one cell where buffers take four or five.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 5 -max_utilization $repair_utilization -max_buffer_percent 30
+# the block's settings may give the margin (cts_hold_margin); 5 ps otherwise
+if {![info exists cts_hold_margin]} {
+  set cts_hold_margin 5
+}
+repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $repair_utilization -max_buffer_percent 30
 set_dont_use $dont_use_cells
 detailed_placement
 

@@ -32,7 +32,7 @@ if {$view eq "lef"} {
 
 # timing model, one corner in this session
 # write_timing_model would add the driving cells' delay to every arc, so they are left out.
-rename set_driving_cell {}
+rename set_driving_cell ::flow_set_driving_cell
 proc set_driving_cell {args} {}
 # the views carry the SDC's constraints alone, without those a block adds for its own stages.
 if {[llength [info procs ::flow_constraints]] > 0} {
@@ -47,6 +47,54 @@ if {$::env(FLOW_SOURCE) eq "6_final"} {
 time_ports_on_wires
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corners -cell_name $design $view_dir/${design}_$corners.lib
+
+# the mean register clock inside the block, late and early, at which the top's stages place the
+# block's port budgets (the top's flow_constraints). It is counted as make budgets counts it:
+# from the arrival at the first cells that the clock pin's net reaches, with the clock pin driven
+# by the SDC's driving cell, which the view itself leaves out. As at_mean_arrival does, SRAMs and
+# clock gates are left out.
+flow_set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports clk]
+set pin_late {}
+set pin_early {}
+foreach pin [get_pins -of_objects [get_nets clk]] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  lappend pin_late [get_property $pin arrival_max_rise]
+  lappend pin_early [get_property $pin arrival_min_rise]
+}
+if {![llength $pin_late]} {
+  utl::error FLW 16 "the clock pin reaches no cell"
+}
+set pin_late [expr {[tcl::mathop::+ {*}$pin_late] / [llength $pin_late]}]
+set pin_early [expr {[tcl::mathop::+ {*}$pin_early] / [llength $pin_early]}]
+set late {}
+set early {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [$pin instance] ref_name]
+  if {[string match fakeregfile* $cell] || [string match ICG* $cell]} {
+    continue
+  }
+  set max [get_property $pin arrival_max_rise]
+  set min [get_property $pin arrival_min_rise]
+  if {![string is double -strict $max] || ![string is double -strict $min]
+      || abs($max) > 1e9 || abs($min) > 1e9} {
+    utl::error FLW 14 "no clock arrival at [get_full_name $pin]"
+  }
+  lappend late $max
+  lappend early $min
+}
+if {![llength $late]} {
+  utl::error FLW 15 "no register clock pin found"
+}
+set clock_file $view_dir/${design}_${corners}_clock.tcl
+set channel [open $clock_file w]
+puts $channel "# written by flow/stages/views.tcl: the mean register clock inside $design at $corners,"
+puts $channel "# from the first cells on its clock pin's net, over [llength $late] registers, in ps"
+puts $channel [format "set partition_clock {late %.1f early %.1f}" \
+  [expr {[tcl::mathop::+ {*}$late] / [llength $late] - $pin_late}] \
+  [expr {[tcl::mathop::+ {*}$early] / [llength $early] - $pin_early}]]
+close $channel
 
 # limits at the pins
 # the partition is closed for inputs no slower than its setting view_input_slew and for outputs
