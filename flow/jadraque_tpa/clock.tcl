@@ -329,11 +329,13 @@ puts "clock: $moved loads moved up their delay chains, $removed delay buffers re
 # extracted wires at SS than at this stage (u_walker0/u_fetch/u_stepper/balance[4]_reg at
 # 387.4 ps here, 367.2 ps routed), the partition pins 6 to 11 ps earlier, and that flop fell
 # 50.8 ps below the partition flops' mean, against the -50 ps of the insertion-delay window
-# (specification, Clock). A branch whose flops all come below the pad floor, 15 ps under the
-# partition flops' expected mean, therefore gets a buffer ahead of it, at the highest point of
-# the tree where none of its flops lies more than 10 ps above the floor, so that the buffer
-# (about 20 ps) takes none of them past the expected mean by much. One buffer a branch a round,
-# and the arrivals are measured again after each round.
+# (specification, Clock). The reason still holds on flow run 31: the stage's estimate put the
+# top's registers 10.0 to 18.6 ps later at SS than their extraction, branch by branch, and the
+# partition pins 9.0 ps later (runs/correlation.rst). A branch whose flops all come below the
+# pad floor, 15 ps under the partition flops' expected mean, therefore gets a buffer ahead of it,
+# at the highest point of the tree where none of its flops lies more than 10 ps above the floor,
+# so that the buffer (about 20 ps) takes none of them past the expected mean by much. One buffer
+# a branch a round, and the arrivals are measured again after each round.
 set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set pad_floor [expr {$clock_target - 15.0}]
 set pad_top [expr {$pad_floor + 10.0}]
