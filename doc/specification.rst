@@ -675,8 +675,13 @@ since the top is timed against the partition's actual output arrival, 35.0 ps be
 budget's split; with the outputs at their budget, the top's own timing of that path is -17.5 ps.
 The worst top part (773.7 ps on ``u_bank3``) and the worst partition part (233.6 ps on
 ``u_bank6``) add up to more than the 970 ps left after the uncertainty, so no other split would
-serve. Closing it needs a top closed against the shares: the top's flow would give every
-partition output its budgeted arrival, so that its repair works to the share.
+serve. Release 1.2 closes the top against the shares: after the clock tree its stages time
+every partition output at its budgeted arrival and every input at its budgeted required time,
+for setup, from this SDC's budgets, and estimate the wires with layer RC fitted to the
+extraction. In its clean build (flow run 32) the top's share of the return crossing passes on all
+eight, by 10.5 ps at least (``u_bank3``), and every other group passes at SS and FF
+(runs/release-1.2.rst). The minimum budgets are not given to the top's stages, since one SDC value
+serves every corner of its sessions; ``make budgets`` judges them at FF.
 
 Minimum delays
 ~~~~~~~~~~~~~~

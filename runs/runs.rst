@@ -408,6 +408,28 @@ off.
      - 71,558
      - 10,250
      - port-budgets
+   * - 32
+     - tpa_bank
+     - GDS and whole sign-off (PASS), from a clean checkout
+     - +15.0
+     - 0
+     - +5.1
+     - none
+     - 0
+     - 17,799
+     - 3,375
+     - release-1.2
+   * - 32
+     - jadraque_tpa
+     - GDS and whole sign-off (PASS), from a clean checkout
+     - +32.8
+     - 0
+     - +10.5
+     - none
+     - 0
+     - 71,669
+     - 10,263
+     - release-1.2
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -454,3 +476,8 @@ PASS`` in 3 h 38 min; of the own checks only budgets failed, on one item (runs/p
 Run 31 is run 30 repeated in a fresh clone of 2742119 (the flow and constraints of e4e5148) on a
 new machine, with ``signoff`` 1.6d: the same verdicts and figures; its databases served to take
 apart the one budget item that run 30 left open (runs/port-budgets.rst).
+Run 32 is ``make -j2 -k signoff`` in a fresh clone of 592d8b0 (release 1.2: the top's layer RC
+fitted to run 31's extraction, margins from the residual, the partition's setup budgets in the
+top's stages): both levels ``SIGNOFF PASS`` and every own check passed, ``make budgets`` included,
+in 3 h 4 min (runs/release-1.2.rst). Run 31's databases served the correlation
+(runs/correlation.rst).
