@@ -45,7 +45,7 @@ module jadraque_tpa (
     wire [7:0]    fr_live;
     wire [3:0]    job_valid;
     wire [3:0]    job_ready;
-    wire [95:0]   job_data;
+    wire [383:0]  job_data;
 
     tpa_distributor u_distributor (
         .clk        (clk),
@@ -109,7 +109,7 @@ module jadraque_tpa (
         .rst_n     (rst_n_sync),
         .job_valid (job_valid[0]),
         .job_ready (job_ready[0]),
-        .job_data  (job_data),
+        .job_data  (job_data[95:0]),
         .rq_valid  (walker_rq_valid[0]),
         .rq_bank   (walker_rq_bank[2:0]),
         .rq_row    (walker_rq_row[6:0]),
@@ -128,7 +128,7 @@ module jadraque_tpa (
         .rst_n     (rst_n_sync),
         .job_valid (job_valid[1]),
         .job_ready (job_ready[1]),
-        .job_data  (job_data),
+        .job_data  (job_data[191:96]),
         .rq_valid  (walker_rq_valid[1]),
         .rq_bank   (walker_rq_bank[5:3]),
         .rq_row    (walker_rq_row[13:7]),
@@ -147,7 +147,7 @@ module jadraque_tpa (
         .rst_n     (rst_n_sync),
         .job_valid (job_valid[2]),
         .job_ready (job_ready[2]),
-        .job_data  (job_data),
+        .job_data  (job_data[287:192]),
         .rq_valid  (walker_rq_valid[2]),
         .rq_bank   (walker_rq_bank[8:6]),
         .rq_row    (walker_rq_row[20:14]),
@@ -166,7 +166,7 @@ module jadraque_tpa (
         .rst_n     (rst_n_sync),
         .job_valid (job_valid[3]),
         .job_ready (job_ready[3]),
-        .job_data  (job_data),
+        .job_data  (job_data[383:288]),
         .rq_valid  (walker_rq_valid[3]),
         .rq_bank   (walker_rq_bank[11:9]),
         .rq_row    (walker_rq_row[27:21]),

@@ -16,7 +16,7 @@ module tpa_distributor (
 
     output wire [3:0]    job_valid,
     input  wire [3:0]    job_ready,
-    output wire [95:0]   job_data
+    output wire [383:0]  job_data
 );
 
     wire         beat_valid;
@@ -29,7 +29,8 @@ module tpa_distributor (
     wire [7:0]   write_row;
     wire [1:0]   write_count;
     wire [127:0] write_data;
-    wire [1:0]   job_room;
+    wire         first_room;
+    wire         second_room;
     wire         push_first;
     wire         push_second;
     wire [95:0]  first_data;
@@ -60,7 +61,8 @@ module tpa_distributor (
         .write_row     (write_row),
         .write_count   (write_count),
         .write_data    (write_data),
-        .job_room      (job_room),
+        .first_room    (first_room),
+        .second_room   (second_room),
         .push_first    (push_first),
         .push_second   (push_second),
         .first_data    (first_data),
@@ -99,7 +101,8 @@ module tpa_distributor (
         .push_second   (push_second),
         .first_data    (first_data),
         .second_data   (second_data),
-        .room          (job_room),
+        .first_room    (first_room),
+        .second_room   (second_room),
         .job_valid     (job_valid),
         .job_ready     (job_ready),
         .job_data      (job_data)

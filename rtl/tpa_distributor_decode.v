@@ -15,7 +15,8 @@ module tpa_distributor_decode (
     output wire [1:0]   write_count,
     output wire [127:0] write_data,
 
-    input  wire [1:0]   job_room,
+    input  wire         first_room,
+    input  wire         second_room,
     output wire         push_first,
     output wire         push_second,
     output wire [95:0]  first_data,
@@ -199,7 +200,7 @@ module tpa_distributor_decode (
     wire       interior = final_ring && current_kind == RING_NORMAL;
     wire [1:0] job_count = {1'b0, stitch} + {1'b0, interior};
     wire       admit = !allocated && used <= {1'b0, current_limit};
-    wire       jobs_fit = job_count <= job_room;
+    wire       jobs_fit = job_count == 2'd0 || (first_room && (job_count == 2'd1 || second_room));
     wire       pair_ready = (!first || admit) && (!last || jobs_fit);
     wire       pair_take = pair_beat && in_patch && pair_ready;
 

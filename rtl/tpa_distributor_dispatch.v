@@ -1,17 +1,18 @@
 module tpa_distributor_dispatch (
-    input  wire        clk,
-    input  wire        rst_n,
+    input  wire         clk,
+    input  wire         rst_n,
 
-    input  wire [3:0]  walker_enable,
-    input  wire        push_first,
-    input  wire        push_second,
-    input  wire [95:0] first_data,
-    input  wire [95:0] second_data,
-    output wire [1:0]  room,
+    input  wire [3:0]   walker_enable,
+    input  wire         push_first,
+    input  wire         push_second,
+    input  wire [95:0]  first_data,
+    input  wire [95:0]  second_data,
+    output wire         first_room,
+    output wire         second_room,
 
-    output wire [3:0]  job_valid,
-    input  wire [3:0]  job_ready,
-    output wire [95:0] job_data
+    output wire [3:0]   job_valid,
+    input  wire [3:0]   job_ready,
+    output wire [383:0] job_data
 );
 
     // round robin over enabled walkers
@@ -41,8 +42,6 @@ module tpa_distributor_dispatch (
 
     wire [1:0] first_walker = next_enabled(last_walker, walker_enable);
     wire [1:0] second_walker = next_enabled(first_walker, walker_enable);
-    wire [3:0] first_select = {3'd0, push_first} << first_walker;
-    wire [3:0] second_select = {3'd0, push_second} << second_walker;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -54,46 +53,56 @@ module tpa_distributor_dispatch (
         end
     end
 
-    // two-entry job queue
-    reg [3:0]  head_select;
-    reg [95:0] head_data;
-    reg [3:0]  tail_select;
-    reg [95:0] tail_data;
-
-    wire head_valid = |head_select;
-    wire tail_valid = |tail_select;
-    wire pop = |(head_select & job_ready);
+    // one job register per walker
+    // a job waits here while its walker's queue is full, so that no job waits behind another
+    // walker's. With one walker enabled both jobs of a beat share the register, and the interior
+    // job, whose fields all lie in the stitch job, is rebuilt from it once that has been taken.
+    reg [3:0]   slot_valid;
+    reg [3:0]   slot_more;
+    reg [383:0] slot_data;
 
     // room ignores this cycle's pop to keep job_ready off the beat decode path
-    assign room = 2'd2 - {1'b0, head_valid} - {1'b0, tail_valid};
+    assign first_room = !slot_valid[first_walker];
+    assign second_room = !slot_valid[second_walker];
+
+    wire       same_walker = second_walker == first_walker;
+    wire [3:0] take_first = {3'd0, push_first} << first_walker;
+    wire [3:0] take_second = {3'd0, push_second && !same_walker} << second_walker;
+    wire [3:0] take_more = {3'd0, push_second && same_walker} << second_walker;
+    wire [3:0] pop = slot_valid & job_ready;
+
+    integer walker;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            head_select <= 4'd0;
-            tail_select <= 4'd0;
-        end else if (!head_valid) begin
-            head_select <= first_select;
-            tail_select <= second_select;
-        end else if (pop) begin
-            head_select <= tail_valid ? tail_select : first_select;
-            tail_select <= 4'd0;
-        end else if (!tail_valid) begin
-            tail_select <= first_select;
+            slot_valid <= 4'd0;
+            slot_more <= 4'd0;
+        end else begin
+            for (walker = 0; walker < 4; walker = walker + 1) begin
+                if (take_first[walker] || take_second[walker]) begin
+                    slot_valid[walker] <= 1'b1;
+                    slot_more[walker] <= take_more[walker];
+                end else if (pop[walker]) begin
+                    slot_valid[walker] <= slot_more[walker];
+                    slot_more[walker] <= 1'b0;
+                end
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (!head_valid) begin
-            head_data <= first_data;
-            tail_data <= second_data;
-        end else if (pop) begin
-            head_data <= tail_valid ? tail_data : first_data;
-        end else if (!tail_valid) begin
-            tail_data <= first_data;
+        for (walker = 0; walker < 4; walker = walker + 1) begin
+            if (take_first[walker]) begin
+                slot_data[walker * 96 +: 96] <= first_data;
+            end else if (take_second[walker]) begin
+                slot_data[walker * 96 +: 96] <= second_data;
+            end else if (pop[walker] && slot_more[walker]) begin
+                slot_data[walker * 96 +: 96] <= {40'd0, slot_data[walker * 96 + 56 +: 38], slot_data[walker * 96 + 1 +: 17], 1'b1};
+            end
         end
     end
 
-    assign job_valid = head_select;
-    assign job_data = head_data;
+    assign job_valid = slot_valid;
+    assign job_data = slot_data;
 
 endmodule

@@ -3,7 +3,7 @@ module tpa_distributor_input (
     input  wire         rst_n,
 
     input  wire         tess_valid,
-    output reg          tess_ready,
+    output wire         tess_ready,
     input  wire [167:0] tess_data,
 
     output reg          beat_valid,
@@ -11,8 +11,12 @@ module tpa_distributor_input (
     input  wire         beat_take
 );
 
+    reg         ready;
     reg         skid_valid;
     reg [167:0] skid_data;
+
+    // the synchronized reset asserts with the pin, so the port drops at once, not at the next edge
+    assign tess_ready = ready & rst_n;
 
     wire accept = tess_valid & tess_ready;
     wire head_free = ~beat_valid | beat_take;
@@ -20,11 +24,11 @@ module tpa_distributor_input (
     // ready falls one cycle after the head stalls, and the skid register holds the beat taken in that cycle
     always @(posedge clk) begin
         if (!rst_n) begin
-            tess_ready <= 1'b0;
+            ready <= 1'b0;
             beat_valid <= 1'b0;
             skid_valid <= 1'b0;
         end else begin
-            tess_ready <= head_free;
+            ready <= head_free;
             if (head_free) begin
                 beat_valid <= skid_valid | accept;
                 skid_valid <= 1'b0;

@@ -6,7 +6,7 @@ module tpa_walker_skid (
     input  wire [207:0] in_data,
     output wire [1:0]   fill,
 
-    output reg          out_valid,
+    output wire         out_valid,
     input  wire         out_ready,
     output reg  [207:0] out_data
 );
@@ -14,13 +14,17 @@ module tpa_walker_skid (
     reg [207:0] spare0;
     reg [207:0] spare1;
     reg [1:0]   held;
+    reg         valid;
 
-    wire take = ~out_valid | out_ready;
+    // the synchronized reset asserts with the pin, so the port drops at once, not at the next edge
+    assign out_valid = valid & rst_n;
+
+    wire take = ~valid | out_ready;
     wire none_held = held == 2'd0;
     wire two_held = held == 2'd2;
     wire kept = in_valid & (~take | ~none_held);
 
-    assign fill = {1'b0, out_valid} + held;
+    assign fill = {1'b0, valid} + held;
 
     // spare0 is the older entry
     // spare1 is written on every arriving triangle and spare0 whenever it is
@@ -42,11 +46,11 @@ module tpa_walker_skid (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            out_valid <= 1'b0;
+            valid <= 1'b0;
             held <= 2'd0;
         end else begin
             if (take) begin
-                out_valid <= ~none_held | in_valid;
+                valid <= ~none_held | in_valid;
             end
             held <= held - {1'b0, take & ~none_held} + {1'b0, kept};
         end
