@@ -19,6 +19,7 @@ help:
 	@echo "make signoff        both levels from a clean checkout to GDS, then sign-off"
 	@echo "make handoff        views of both levels for chip integration, from the final databases"
 	@echo "make correlation    global-route estimate against the extracted wires, with the fitted layer RC"
+	@echo "make workload-draws sustained figure of the workload over 100 draws of its outer edges"
 
 check:
 	scripts/ci_checks.sh
@@ -100,6 +101,11 @@ req-to-data-bad: build/req_to_data/obj/bench
 	output=$$($< +test=latency +period_ns=1 +req_to_data_limit=3); status=$$?; \
 	  echo "$$output" | grep -E '^(REQ_TO_DATA|BENCH)'; \
 	  test $$status -ne 0 && echo "$$output" | grep -q 'cycles exceeds 3$$'
+
+# sustained figure over draws of the workload's outer edges, the committed draw first
+.PHONY: workload-draws
+workload-draws: build/req_to_data/obj/bench
+	$(PYTHON) scripts/workload_draws.py --bench $< --out build/workload_draws --draws 100 --jobs 4
 
 # utilization, channels and SLVT share of the final databases
 layout-metrics: build/tpa_bank/2_floorplan.odb build/tpa_bank/6_final.odb build/jadraque_tpa/6_final.odb

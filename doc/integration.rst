@@ -119,10 +119,12 @@ Reset
 -----
 
 ``rst_n`` is active low. Its assertion is asynchronous and its release is synchronized inside the
-block by two stages, so it may come from any source that is glitch-free. Every register reaches
-its reset state by the fourth edge of ``clk`` after ``rst_n`` rises, provided the clock runs,
-because the partitions take the synchronized reset through two more registers. While the block
-is in reset, ``tess_ready`` and every ``triN_valid`` are low, and no transfer is accepted.
+block by two stages, so it may come from any source that is glitch-free. ``rst_n`` must stay low
+across at least one rising edge of ``clk``. A pulse while the clock is stopped, or a power-up with
+the clock idle until after the release, leaves the partitions out of reset, because they take the
+synchronized reset through two registers that have none. Every register then reaches its reset
+state by the fourth edge of ``clk`` after ``rst_n`` rises. ``tess_ready`` and every ``triN_valid``
+fall with ``rst_n`` and stay low until the block leaves reset, so no transfer is accepted.
 Everything in flight is lost, and the tessellator must restart with a patch header. The block has
 one clock domain, so there is no partial reset.
 

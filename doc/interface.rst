@@ -24,7 +24,7 @@ Block ports
    * - ``rst_n``
      - in
      - 1
-     - Reset, active low, asynchronous assertion, released through a two-stage synchronizer
+     - Reset, active low, asserted asynchronously, released through a two-stage synchronizer
    * - ``tess_valid``
      - in
      - 1
@@ -32,7 +32,7 @@ Block ports
    * - ``tess_ready``
      - out
      - 1
-     - Registered, low while in reset
+     - Registered, gated low by the reset from its assertion
    * - ``tess_data``
      - in
      - 168
@@ -40,7 +40,7 @@ Block ports
    * - ``tri0_valid`` to ``tri3_valid``
      - out
      - 1 each
-     - Registered
+     - Registered, gated low by the reset from its assertion
    * - ``tri0_ready`` to ``tri3_ready``
      - in
      - 1 each
@@ -68,7 +68,7 @@ Valid/ready rules
 A transfer happens at a rising edge of ``clk`` at which valid and ready are both high. A source
 holds valid high and its data stable until the transfer. A ``triN_valid`` never falls without a
 transfer, except at reset. The block's ready and valid outputs do not depend combinationally on
-any input. The four triangle streams are independent, and a stall of one of them stalls the
+any input other than ``rst_n``. The four triangle streams are independent, and a stall of one of them stalls the
 others only once the input stream has to wait for that walker.
 
 Beat formats
@@ -178,7 +178,7 @@ Configuration
      - Reclamation threshold in rows, clamped to 94
      - 0
    * - [165:11]
-     - Reserved
+     - Reserved, ignored
      -
 
 Triangle format
@@ -197,7 +197,7 @@ Triangle format
    * - [191:128]
      - Vertex 2
    * - [207:192]
-     - Patch tag
+     - Patch tag of the patch header
 
 The vertices are the point records of the stitch rule in the specification's order: an outer step
 gives (O[o], O[o+1], I[i]) and an inner step gives (O[o], I[i+1], I[i]).
@@ -224,14 +224,17 @@ triangle appears.
 Reset at the ports
 ------------------
 
-``rst_n`` may be asserted at any time, also in mid-traffic. From the assertion until the internal
-reset is released, which is two rising edges after ``rst_n`` rises, ``tess_ready`` and every
-``triN_valid`` are low and no transfer takes place on any port. Everything in flight is lost: beats
-accepted before the reset, rows in the banks, jobs and triangles not yet transferred. The
-configuration returns to its reset values. After the release the block expects a patch header as
-the first point-related beat. A beat offered in the first cycle after the release is held by the
-source until ``tess_ready`` is high and is then accepted, and the stream continues normally from
-it.
+``rst_n`` may be asserted at any time, also in mid-traffic, and must stay low across at least one
+rising edge of ``clk``. From the assertion until the internal reset is released, which is two
+rising edges after ``rst_n`` rises, ``tess_ready`` and every ``triN_valid`` are low and no transfer
+takes place on any port. Both fall with ``rst_n`` itself, without waiting for a clock edge.
+Everything in flight is lost: beats accepted before the reset, rows in the banks, jobs and
+triangles not yet transferred. The configuration returns to its reset values.
+
+``tess_ready`` rises at the third rising edge after ``rst_n`` rises. After the release the block
+expects a patch header as the first point-related beat. A beat offered in the first cycle after
+the release is held by the source until then and is accepted at the fourth edge, and the stream
+continues normally from it.
 
 Latency contract
 ----------------
@@ -240,7 +243,10 @@ The testbench measures the request-to-data latency through the ports. Let A be t
 the beat that dispatches a job is accepted (``tess_valid`` and ``tess_ready`` high). On an idle
 walker, one whose job queue is empty and whose previous job has emitted its last triangle, the
 job's first outer request loads the walker's request register at edge A + 3 and its first inner
-request at edge A + 4. The triangle that first uses both first pairs is valid at ``triN_valid``
+request at edge A + 4. This holds when the distributor takes the beat at edge A + 1, the edge after
+it is accepted. A beat that waits in the input or skid register, for the job register of a walker
+it dispatches to or behind another beat that waits, moves both requests later by the edges it
+waits. The triangle that first uses both first pairs is valid at ``triN_valid``
 two edges after the later of the two pairs loads the reorder buffer.
 
 If T is the edge at which that triangle is first valid, the two first pairs have loaded the
@@ -304,11 +310,14 @@ resource, or states that the order is free.
      - Everything in flight is lost and the stream restarts with a header (see Reset at the
        ports).
    * - Job queue of the next walker full
-     - ``tess_ready`` is low until that walker's queue has room. The job is never given to another
-       walker.
+     - The job waits in that walker's job register in the distributor, and the jobs of later beats
+       for other walkers go ahead. A beat whose job would go to a walker whose job register is
+       still occupied waits in the input register, one more beat may be taken, and ``tess_ready``
+       is then low until the register is free. The job is never given to another walker.
    * - Storage full
      - A ring is admitted at its first beat only when the free rows cover its span and the
-       threshold. Until then ``tess_ready`` is low, and the beat waits at the input.
+       threshold. Its first beat waits in the input register, one more beat may be taken, and
+       ``tess_ready`` is then low until the ring is admitted.
 
 tpa_bank ports
 --------------
@@ -406,5 +415,5 @@ behind these ports is given in the specification under Bank pipeline.
 The top drives ``rt_turn`` of bank b with (T + b + 2) mod 4 in cycle T, so that the return register
 of bank b holds a row for walker (T + b) mod 4 in cycle T. A write sets the row's live bit, loads
 its count and sets W_b to ``wr_row`` + 1 at the edge after its port register loads. A partition
-takes no ``wr_`` or ``rq_`` transfer and holds ``rt_valid`` and ``fr_live`` low while it is in
-reset.
+holds ``rt_valid`` and ``fr_live`` low from the second rising edge at which ``rst_n`` is low, and
+takes a ``wr_`` or ``rq_`` input from the second rising edge at which ``rst_n`` is high.

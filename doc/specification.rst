@@ -63,7 +63,8 @@ Units
      - top
      - Input register and skid, beat decode, header state, ring geometry and reference counts, row
        allocator with admission, write fan-out to the eight banks through the same number of
-       pipeline stations for every bank, job dispatch, configuration
+       pipeline stations for every bank, job dispatch with one job register per walker,
+       configuration
    * - Bank (x8)
      - partition
      - Two ``fakeregfile_128x64`` behind ``tpa_sram``, one request queue of ``QUEUE_DEPTH`` entries
@@ -153,9 +154,18 @@ A patch gives the following jobs, in this order:
 
 Jobs are given to the enabled walkers in strict round robin. The distributor keeps the number of
 the walker that received the last job (3 after reset) and gives the next job to the next enabled
-walker after it. If that walker's job queue (two entries) is full, the distributor stalls and
-``tess_ready`` is low until the queue has room. The triangle sequence of every walker therefore
-follows from the input stream alone, and the testbench checks it triangle by triangle.
+walker after it. The triangle sequence of every walker therefore follows from the input stream
+alone, and the testbench checks it triangle by triangle.
+
+Each walker has a job queue of two entries, which holds its running job and the next one, and one
+job register in the distributor ahead of it. A job waits in its walker's register while that
+walker's queue is full, and jobs for other walkers go past it. A beat whose job would go to a
+walker whose register is still occupied is held in the input register with its row write, one
+more beat may be taken into the skid register, and ``tess_ready`` is then low until the register
+is free. A walker whose triangle stream is stalled therefore holds at most three jobs that have
+not finished, and the input stops at the latest on the beat after the one that dispatches its
+fourth. Jobs dispatched by earlier beats are not held back. With one walker enabled, the interior
+job of a beat waits in the register behind the stitch job of the same beat.
 
 Stitch rule
 ~~~~~~~~~~~
@@ -241,7 +251,8 @@ copy of ``fr_live``, with one cycle spare.
 Each bank keeps a write pointer W_b (the last row written plus one) and a free pointer F_b, both
 8 bits and 0 after reset. A row is live from its write until its count reaches zero. Each cycle
 F_b advances by one while F_b differs from W_b and row F_b[6:0] is not live. A write that reaches a
-bank with F_b = W_b, which holds no live row, also loads F_b with the written row and its wrap bit.
+bank with F_b = W_b after that cycle's advance, which holds no live row, also loads F_b with the
+written row and its wrap bit.
 Without this load, a bank that received no write while W moved on by 128 to 255 rows would stop
 F_b on the first new row with the wrap bit of the previous lap (see Protocol models). The bank
 reports ``fr_ptr`` = F_b and ``fr_live`` = (F_b != W_b). Rows can therefore free out of order
@@ -272,8 +283,10 @@ captured in port registers, and the outputs come from registers.
   loaded at the end of the cycle serves walker t_q, and the grant in that cycle prefers walker
   t_q + 1.
 * A read and a write of the same row in one cycle return the old record and release it, and the
-  write completes. The protocol never does this, and only the bank testbench drives it. The SRAM
-  wrapper guarantees the outcome, which is the read-before-write property that the streaming
+  write completes. The protocol never does this, and only the bank testbench drives it. The old
+  record is returned in RTL simulation. In the layout this rests on the SRAM's behaviour when both
+  clocks rise together, which its view does not state, and on the skew between ``rclk`` and
+  ``wclk``, which is not checked. The same read-before-write property is what the streaming
   block-reversal scheme of the reference document on HGW dataflow architectures (section 2.5.3.2)
   relies on to write a new block into the slots being read out.
 
@@ -312,20 +325,23 @@ only a reset could undo.
 Reset
 -----
 
-``rst_n`` is asserted low and is asynchronous at the block pin. The synchronizer asserts the
-internal reset at once and releases it two edges after the pin rises. The top registers the
+``rst_n`` is asserted low and is asynchronous at the block pin. It must stay low across at least
+one rising edge of ``clk``, because the reset registers of the banks (``bank_rst_n`` in the top and
+one in each partition) have no reset of their own and take it only at clock edges. The
+synchronizer asserts the internal reset at once and releases it two edges after the pin rises. The top registers the
 synchronized reset once more for the banks, and each bank registers it again inside, so the banks
 leave reset two cycles after the top logic. The first write reaches a bank port no earlier than
 three cycles after the first beat is accepted, which is later than that.
 
-A reset returns every register that needs one to its reset state. Every row is free, every queue
+A reset that meets this rule returns every register that needs one to its reset state. Every row is free, every queue
 is empty, F_b = W_b = 0, W = 0, the return registers are empty, the turn counter is 0, the walkers
 hold no job and the configuration returns to its reset values. Point data and triangles in flight
 are lost, and the stream restarts with a patch header. Datapath registers are not reset.
 
 No port accepts a transfer while the logic behind it is in reset. ``tess_ready`` and every
-``triN_valid`` are low from the assertion of ``rst_n`` until the internal reset is released, and a
-partition takes no ``wr_`` or ``rq_`` transfer while it is in reset. The block has one clock
+``triN_valid`` are gated by the synchronized reset, so they are low from the assertion of ``rst_n``,
+before any clock edge, until the internal reset is released, and a partition takes no ``wr_`` or
+``rq_`` transfer while it is in reset. The block has one clock
 domain, so a reset of that domain alone is the reset of the whole block.
 
 Scan
@@ -369,8 +385,9 @@ banks in each cycle.
 
 A job's first outer request loads the request register at edge A + 3 on an idle walker and the
 first inner request at edge A + 4, where A is the edge at which the beat that dispatches the job
-is accepted. The distributor decodes and allocates at A + 1 and loads the walker's job queue at
-A + 2. The contract that the testbench measures is given in the interface specification.
+is accepted. The distributor decodes and allocates at A + 1, loading the walker's job register,
+and loads the walker's job queue at A + 2. A beat that is held (see Jobs) moves these edges later
+by the cycles it is held. The contract that the testbench measures is given in the interface specification.
 
 Throughput
 ----------
@@ -390,7 +407,14 @@ Every outer edge is drawn uniformly within a quarter of the inside factor along 
 and 2, V on edges 1 and 3). The stream carries no configuration or reserved beat, ``tess_valid``
 is always high and every ``triN_ready`` is always high. The sustained figure must be at least 2.75
 triangles per cycle at the chosen ``QUEUE_DEPTH``, and the testbench prints it as
-``FIGURE triangles_per_cycle``. The measured figure is entered in the README at RTL freeze.
+``FIGURE triangles_per_cycle``. It divides the triangles by the cycles from the edge that accepts
+the first beat to the edge at which the last triangle transfers, both included.
+
+The workload case in the test vectors is one draw of the outer edges (seed 101 of the reference
+model's vector generator). The figure fixed at RTL freeze, 2.88, is that draw's, and ``make
+workload-draws`` runs it with 100 other draws. With the RTL of the freeze, the other draws gave
+2.859 to 2.890 (mean 2.875). With one job register per walker, the committed draw gives 3.239 and
+the other draws give 3.216 to 3.249 (mean 3.235).
 
 Floorplan
 ---------
