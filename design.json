@@ -52,10 +52,10 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=backpressure",
+      "+test=backpressure +then=job_stall",
       "+test=stalls",
       "+test=config",
-      "+test=reset",
+      "+test=reset +then=reset_async",
       "+test=degenerate",
       "+test=small",
       "+test=full",

@@ -892,6 +892,11 @@ watchdog fails any run that makes no progress for 20,000 cycles. The bank has it
      - Threshold 94 and 127, enables 0000 and 0001 sent in mid-patch, then a factor-64 quad
    * - ``reset``
      - Reset in mid-traffic, then a new stream offered in the first cycle after reset ends
+   * - ``reset_async``
+     - After ``reset`` in its run. ``rst_n`` is asserted a quarter period after a falling edge
+       while a triangle waits on stream 0 and a beat is offered, and ``tri0_ready`` rises before
+       the next rising edge. The ports are checked between the edges and at every edge in reset,
+       and a new stream follows the release.
    * - ``degenerate``
      - Quads with inside factors (64, 2), (64, 3) and (2, 1) at threshold 0, a 1 x 1 quad,
        triangles n = 1 and n = 3, quads 4 x 2 and 2 x 2
@@ -901,6 +906,10 @@ watchdog fails any run that makes no progress for 20,000 cycles. The bank has it
    * - ``full``
      - Factor-64 quads with every ``triN_ready`` low until ``tess_ready`` has been low for 2,000
        cycles
+   * - ``job_stall``
+     - After ``backpressure`` in its run. Triangle patches n = 7 with ``tri0_ready`` low until
+       ``tess_ready`` has been low for 1,000 cycles. The jobs of walkers 1 to 3 ahead of walker
+       0's fourth job must complete, and at most one beat past that job's beat may be accepted.
    * - ``idle_bank``
      - 130 single-triangle patches, which reach banks 0 and 1 only, then an 8 x 8 quad whose
        ring 0 reaches every bank, with a watchdog on ``tess_ready``
@@ -911,7 +920,9 @@ watchdog fails any run that makes no progress for 20,000 cycles. The bank has it
    * - ``random``
      - A random mix of patches with random stalls and backpressure
 
-The top testbench runs must together take less than 40 s in Verilator. The bank testbench has
+The top testbench runs must together take less than 40 s in Verilator. The sign-off tool takes
+at most twelve runs, so ``reset_async`` and ``job_stall`` follow ``reset`` and ``backpressure``
+after a reset within the same runs (``+then=``). The bank testbench has
 the runs ``collide``, ``first_write``, ``queue_full``, ``fairness``, ``latency``, ``free_pointer``,
 ``reset`` and ``random``.
 

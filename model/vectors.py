@@ -313,6 +313,16 @@ def case_crowd(rng):
     return stream.beats
 
 
+def case_job_stall(rng):
+    """Triangle patches n = 7 with every outer edge 7: four jobs each, so walker 0 takes one
+    stitch(0, 1) of 36 triangles per patch, and its fourth job is dispatched by the last beat of
+    ring 1 of the fourth patch."""
+    stream = StreamBuilder(0xF000)
+    for _ in range(6):
+        stream.patch(TRIANGLE, (7, 7, 7), 7, 0)
+    return stream.beats
+
+
 CASES = {
     "workload": (case_workload, 101),
     "latency": (case_latency, 102),
@@ -328,6 +338,7 @@ CASES = {
     "idle_bank": (case_idle_bank, 112),
     "hotspot": (case_hotspot, 113),
     "crowd": (case_crowd, 114),
+    "job_stall": (case_job_stall, 115),
 }
 
 

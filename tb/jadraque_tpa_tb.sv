@@ -18,6 +18,9 @@ module jadraque_tpa_tb;
   localparam int RESET_CYCLES = 6;
   localparam int DRAIN_CYCLES = 64;
   localparam int MAX_FAILURES = 10;
+  localparam int STALLED_WALKER_JOBS = 3;
+  localparam int JOB_STALL_CYCLES = 1000;
+  localparam real PIN_MARGIN_NS = 0.01;
 
   real period_ns = 1.0;
   logic clk = 1'b0;
@@ -82,6 +85,7 @@ module jadraque_tpa_tb;
   int low_edges = 0;
   bit judged = 1'b0;
   bit hold_reset = 1'b1;
+  bit ready_in_reset = 1'b0;
   int last_progress = 0;
 
   // source state
@@ -209,7 +213,9 @@ module jadraque_tpa_tb;
 
   task automatic load_case(input string name);
     string prefix;
+    int failures_before;
     prefix = {"tests/cases/", name};
+    failures_before = failures;
     case_name = name;
     for (int i = 0; i < 5; i++)
       meta[i] = '1;
@@ -242,7 +248,7 @@ module jadraque_tpa_tb;
 
     for (int w = 0; w < WALKERS; w++)
       load_triangles(w, $sformatf("%s.tri%0d.hex", prefix, w));
-    if (failures > 0)
+    if (failures > failures_before)
       finish_run();
 
     beat_next = 0;
@@ -433,7 +439,7 @@ module jadraque_tpa_tb;
     tess_data = beat_pending ? beats[beat_next] : noise();
 
     for (int w = 0; w < WALKERS; w++)
-      tri_ready[w] = !hold_reset && !hold_ready_low && chance(ready_percent[w]);
+      tri_ready[w] = (!hold_reset || ready_in_reset) && !hold_ready_low && chance(ready_percent[w]);
   endtask
 
   task automatic note_accept();
@@ -791,36 +797,150 @@ module jadraque_tpa_tb;
     run_stream();
   endtask
 
-  initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.0;
-    forever #(period_ns / 2.0) clk = ~clk;
-  end
+  // pins read between edges
+  task automatic check_outputs_low(input string moment);
+    if (tess_ready !== 1'b0 || tri_valid !== 4'b0000)
+      fail($sformatf("%s: tess_ready %b, triangle valid %b, all must be low", moment, tess_ready, tri_valid));
+  endtask
 
-  initial begin
-    int seed;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h9E3779B9 ^ seed;
-    if (random_state == 0)
-      random_state = 1;
-    $display("run %s seed %0d", test, seed);
-`ifdef REQUEST_PROBES
-    void'($value$plusargs("req_to_data_limit=%d", probe_limit));
-`endif
+  task automatic check_no_transfer(input int rising);
+    string seen;
+    seen = "";
+    if (tess_valid && tess_ready !== 1'b0)
+      seen = " tess";
+    for (int w = 0; w < WALKERS; w++)
+      if (tri_valid[w] !== 1'b0 && tri_ready[w])
+        seen = {seen, $sformatf(" tri%0d", w)};
+    if (seen != "")
+      fail($sformatf("transfer on%s at rising edge %0d with rst_n low", seen, rising));
+  endtask
 
-    reset_block();
-    case (test)
+  task automatic run_reset_async();
+    load_case("reset_a");
+    source_on = 1'b1;
+    valid_percent = 100;
+    set_ready(100);
+    ready_percent[0] = 0;
+    while (!(observed_valid[0] && observed_tess_ready && tess_valid))
+      step();
+
+    // assert between edges
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    hold_reset = 1'b1;
+    ready_in_reset = 1'b1;
+    $display("rst_n asserted at %0.3f ns, a quarter period after the falling edge, with triangle valid %b",
+             $realtime, tri_valid);
+    #(PIN_MARGIN_NS);
+    check_outputs_low("just after rst_n fell");
+    tri_ready[0] = 1'b1;
+    ready_percent[0] = 100;
+    #(period_ns / 4.0 - 2.0 * PIN_MARGIN_NS);
+    check_outputs_low("just before the first rising edge with rst_n low");
+
+    // every edge in reset, with every ready high and a beat offered
+    for (int rising = 1; rising <= RESET_CYCLES; rising++) begin
+      if (rising > 1) begin
+        step();
+        #(period_ns / 2.0 - PIN_MARGIN_NS);
+      end
+      check_no_transfer(rising);
+    end
+
+    // release at the next falling edge; account judges the edge at which tess_ready rises
+    load_case("reset_b");
+    ready_in_reset = 1'b0;
+    hold_reset = 1'b0;
+    step();
+    while (!observed_tess_ready)
+      step();
+    $display("tess_ready high %0d edges after rst_n rose", cycle - release_cycle);
+    run_stream();
+  endtask
+
+  task automatic run_job_stall();
+    int held_job;
+    int held_beat;
+    int bound;
+    int taken;
+    string note;
+
+    load_case("job_stall");
+    load_jobs("job_stall");
+
+    // the job that finds walker 0's job register taken
+    held_job = -1;
+    taken = 0;
+    for (int j = 0; j < job_count && held_job < 0; j++) begin
+      if (int'(jobs[j][17:16]) != j % WALKERS) begin
+        fail($sformatf("job %0d of job_stall is on walker %0d, round robin gives %0d", j, jobs[j][17:16],
+                       j % WALKERS));
+        finish_run();
+      end
+      if (j % WALKERS == 0) begin
+        taken++;
+        if (taken > STALLED_WALKER_JOBS)
+          held_job = j;
+      end
+    end
+    if (held_job < 0) begin
+      fail("job_stall gives walker 0 too few jobs");
+      finish_run();
+    end
+    // the held beat waits in the input register, and one more beat in the skid register
+    held_beat = int'(jobs[held_job][15:0]);
+    bound = held_beat + 2;
+    $display("walker 0 job %0d on beat %0d is held, at most %0d beats may be accepted", held_job, held_beat, bound);
+
+    // stream 0 stalled
+    source_on = 1'b1;
+    valid_percent = 100;
+    set_ready(100);
+    ready_percent[0] = 0;
+    while (ready_low_run < JOB_STALL_CYCLES) begin
+      if (beat_next == beat_count) begin
+        fail($sformatf("all %0d beats accepted with tri0_ready low, tess_ready never fell", beat_count));
+        break;
+      end
+      step();
+    end
+    $display("tess_ready low for %0d cycles after %0d beats, triangles %0d %0d %0d %0d", ready_low_run, beat_next,
+             received[0], received[1], received[2], received[3]);
+    if (beat_next > bound)
+      fail($sformatf("%0d beats accepted with tri0_ready low, at most %0d: walker 0's job %0d is on beat %0d",
+                     beat_next, bound, held_job, held_beat));
+
+    // jobs of the other walkers ahead of the held one
+    for (int j = 0; j < held_job; j++) begin
+      int walker;
+      int first;
+      int count;
+      walker = j % WALKERS;
+      first = int'(jobs[j][47:24]);
+      count = int'(jobs[j][63:48]);
+      if (walker == 0 || int'(jobs[j][15:0]) >= held_beat)
+        continue;
+      note = int'(jobs[j][15:0]) < beat_next ? "" : ", not accepted";
+      if (received[walker] < first + count)
+        fail($sformatf("walker %0d job %0d (beat %0d%s) has %0d of %0d triangles %0d cycles after the input stopped",
+                       walker, j, int'(jobs[j][15:0]), note, received[walker] > first ? received[walker] - first : 0,
+                       count, ready_low_run));
+    end
+
+    ready_percent[0] = 100;
+    run_stream();
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload", "backpressure", "config", "degenerate", "small", "idle_bank", "random": begin
-        load_case(test);
+        load_case(name);
         source_on = 1'b1;
         run_stream();
         drain();
       end
       "stalls": begin
-        load_case(test);
+        load_case(name);
         source_on = 1'b1;
         valid_percent = 60;
         set_ready(70);
@@ -828,7 +948,7 @@ module jadraque_tpa_tb;
         drain();
       end
       "full": begin
-        load_case(test);
+        load_case(name);
         source_on = 1'b1;
         hold_ready_low = 1'b1;
         run_stream();
@@ -841,6 +961,14 @@ module jadraque_tpa_tb;
       end
       "reset": begin
         run_reset();
+        drain();
+      end
+      "reset_async": begin
+        run_reset_async();
+        drain();
+      end
+      "job_stall": begin
+        run_job_stall();
         drain();
       end
       "crowd": begin
@@ -856,10 +984,41 @@ module jadraque_tpa_tb;
         drain();
       end
       default: begin
-        fail($sformatf("unknown test %s", test));
+        fail($sformatf("unknown test %s", name));
         finish_run();
       end
     endcase
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    int seed;
+    string then_test;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E3779B9 ^ seed;
+    if (random_state == 0)
+      random_state = 1;
+    $display("run %s seed %0d", test, seed);
+`ifdef REQUEST_PROBES
+    void'($value$plusargs("req_to_data_limit=%d", probe_limit));
+`endif
+
+    // a second run after a reset, so that the sign-off list stays within its twelve entries
+    reset_block();
+    run_test(test);
+    if ($value$plusargs("then=%s", then_test)) begin
+      $display("then %s", then_test);
+      reset_block();
+      run_test(then_test);
+    end
 
     if (test != "latency") begin
       int total;
