@@ -36,6 +36,7 @@ module tpa_distributor (
     wire [95:0]  first_data;
     wire [95:0]  second_data;
     wire [3:0]   walker_enable;
+    wire [3:0]   next_enable;
 
     tpa_distributor_input u_input (
         .clk        (clk),
@@ -67,7 +68,8 @@ module tpa_distributor (
         .push_second   (push_second),
         .first_data    (first_data),
         .second_data   (second_data),
-        .walker_enable (walker_enable)
+        .walker_enable (walker_enable),
+        .next_enable   (next_enable)
     );
 
     tpa_distributor_free u_free (
@@ -97,6 +99,7 @@ module tpa_distributor (
         .clk           (clk),
         .rst_n         (rst_n),
         .walker_enable (walker_enable),
+        .next_enable   (next_enable),
         .push_first    (push_first),
         .push_second   (push_second),
         .first_data    (first_data),

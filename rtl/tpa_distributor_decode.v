@@ -21,7 +21,8 @@ module tpa_distributor_decode (
     output wire         push_second,
     output wire [95:0]  first_data,
     output wire [95:0]  second_data,
-    output reg  [3:0]   walker_enable
+    output reg  [3:0]   walker_enable,
+    output wire [3:0]   next_enable
 );
 
     localparam RING_NORMAL = 2'd0;
@@ -43,6 +44,8 @@ module tpa_distributor_decode (
     reg [3:0] pending_enable;
     reg [6:0] pending_limit;
     reg [6:0] limit_base;
+
+    assign next_enable = header_beat ? pending_enable : walker_enable;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -3,6 +3,7 @@ module tpa_distributor_dispatch (
     input  wire         rst_n,
 
     input  wire [3:0]   walker_enable,
+    input  wire [3:0]   next_enable,
     input  wire         push_first,
     input  wire         push_second,
     input  wire [95:0]  first_data,
@@ -40,16 +41,40 @@ module tpa_distributor_dispatch (
         end
     endfunction
 
-    wire [1:0] first_walker = next_enabled(last_walker, walker_enable);
-    wire [1:0] second_walker = next_enabled(first_walker, walker_enable);
+    // the next two walkers are registered, so that the room check and the job register enables
+    // start from flops; the candidates for each possible push are formed ahead of the push
+    reg  [1:0] first_walker;
+    reg  [1:0] second_walker;
+
+    wire [1:0] first_after_none = next_enabled(last_walker, next_enable);
+    wire [1:0] first_after_first = next_enabled(first_walker, next_enable);
+    wire [1:0] first_after_second = next_enabled(second_walker, next_enable);
+    wire [1:0] first_next = push_second ? first_after_second : push_first ? first_after_first : first_after_none;
+    wire [1:0] second_after_none = next_enabled(first_after_none, next_enable);
+    wire [1:0] second_after_first = next_enabled(first_after_first, next_enable);
+    wire [1:0] second_after_second = next_enabled(first_after_second, next_enable);
+    wire [1:0] second_next = push_second ? second_after_second : push_first ? second_after_first : second_after_none;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             last_walker <= 2'd3;
-        end else if (push_second) begin
-            last_walker <= second_walker;
-        end else if (push_first) begin
-            last_walker <= first_walker;
+            first_walker <= 2'd0;
+            second_walker <= 2'd1;
+        end else begin
+            if (push_second) begin
+                last_walker <= second_walker;
+            end else if (push_first) begin
+                last_walker <= first_walker;
+            end
+            first_walker <= first_next;
+            second_walker <= second_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (first_walker == next_enabled(last_walker, walker_enable)) else $error("registered first walker %0d, round robin gives %0d", first_walker, next_enabled(last_walker, walker_enable));
+            assert (second_walker == next_enabled(first_walker, walker_enable)) else $error("registered second walker %0d, round robin gives %0d", second_walker, next_enabled(first_walker, walker_enable));
         end
     end
 
