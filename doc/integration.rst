@@ -124,7 +124,10 @@ across at least one rising edge of ``clk``. A pulse while the clock is stopped, 
 the clock idle until after the release, leaves the partitions out of reset, because they take the
 synchronized reset through two registers that have none. Every register then reaches its reset
 state by the fourth edge of ``clk`` after ``rst_n`` rises. ``tess_ready`` and every ``triN_valid``
-fall with ``rst_n`` and stay low until the block leaves reset, so no transfer is accepted.
+fall with ``rst_n`` and stay low until the block leaves reset, so no transfer is accepted. The fall
+comes through the synchronizer's asynchronous clear, 227.9 ps after ``rst_n`` at SS on flow run
+33's wires (a path that sign-off does not time), so an assertion closer than that to a rising
+edge of ``clk`` can still meet one transfer at that edge.
 Everything in flight is lost, and the tessellator must restart with a patch header. The block has
 one clock domain, so there is no partial reset.
 

@@ -931,9 +931,12 @@ Mutants that survive
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic at each level.
 With the runs above it passes at both levels: 28 of 30 and 18 of 20 in the partition, 26 of 30
-and 17 of 20 at the top. Every survivor was worked through against the specification. No stream
-within the interface contract reaches any of the seven survivors at the top, so a further test
-cannot raise the top's figure.
+and 17 of 20 at the top (RTL of ced9b92). Every survivor in the table was worked through against
+the specification, and no stream within the interface contract reaches any of the seven at the
+top. The registered round robin of cd6cb63 adds an eighth at the top, 16 of 20 in control logic:
+bit 0 of ``previous + 2`` stuck at 0 in the no-push candidate of the first walker. It shows only
+when the walker two after the last one is enabled and the one between them is not (enables such
+as ``4'b1011``), which no run sends, so a run with such enables can catch it.
 
 .. list-table::
    :header-rows: 1

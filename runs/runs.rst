@@ -430,6 +430,28 @@ off.
      - 71,669
      - 10,263
      - release-1.2
+   * - 33
+     - tpa_bank
+     - GDS and whole sign-off (PASS), from a clean checkout
+     - +15.0
+     - 0
+     - +5.1
+     - none
+     - 0
+     - 17,799
+     - 3,375
+     - reset-and-dispatch
+   * - 33
+     - jadraque_tpa
+     - GDS and whole sign-off (FAIL on slack alone), from a clean checkout
+     - -5.0
+     - -0.010
+     - +7.7
+     - none
+     - 0
+     - 73,072
+     - 10,561
+     - reset-and-dispatch
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -481,3 +503,9 @@ fitted to run 31's extraction, margins from the residual, the partition's setup 
 top's stages): both levels ``SIGNOFF PASS`` and every own check passed, ``make budgets`` included,
 in 3 h 4 min (runs/release-1.2.rst). Run 31's databases served the correlation
 (runs/correlation.rst).
+Run 33 is ``make -j2 -k signoff`` in a fresh clone of ced9b92 (the top's reset gating and one job
+register per walker): the partition ``SIGNOFF PASS``; the top ``SIGNOFF FAIL`` on slack alone,
+-5.0 ps of setup at SS on a path that the job registers made; every own check passed but flat
+timing, on the same path (runs/reset-and-dispatch.rst).
+Run 34 is the same in a fresh clone of cd6cb63 (the round robin's next two walkers registered),
+started at 19:35; it had not reached the top's layout when the record was written.

@@ -10,8 +10,9 @@ crossbar and the clock trunk.
 
 ![routed top](runs/jadraque_tpa_routed.png)
 
-The RTL is frozen at commit 443e57a, at which the workload run sustains 2.88 triangles per cycle.
-Later RTL changes need a reason from a report, a review or a failing test. The top bench turns
+The RTL was frozen at commit 443e57a, at which the workload run sustained 2.88 triangles per
+cycle, and it stayed so up to release 1.2. Later RTL changes need a reason from a report, a review
+or a failing test. Three have been made since release 1.2 (section After release 1.2). The top bench turns
 the partition's protocol assertions off (`$assertoff`) until the reset has passed the top's
 synchronizer and the partitions' reset registers, since from a random start they judge state
 that reset has not yet reached.
@@ -31,10 +32,38 @@ and every own check passed, `make budgets` at SS and FF on all eight partitions 
 commits after 592d8b0 change only documents, `runs/` and the wording of the correlation report
 (`scripts/correlation.py`), which the build does not run.
 
-## Targets and results
+## After release 1.2
+
+Two faults at the ports were mended in the top's RTL after release 1.2 (runs/reset-and-dispatch.rst):
+
+- `tess_ready` and every `triN_valid` stayed high from the assertion of `rst_n` to the next clock
+  edge, so a transfer could complete while the block was in reset. They are now gated by the
+  synchronized reset (ced9b92).
+- One shared job queue in the distributor let a job for a walker with a full queue hold back the
+  jobs of idle walkers. Each walker now has a job register of its own (ced9b92). This also raised
+  the workload run from 2.880 to 3.239 triangles per cycle.
+
+The top bench has a run for each fault (4838f1b), and both fail on the RTL of release 1.2. Flow
+run 33, the clean build of ced9b92, signs off the partition but not the top:
+`SIGNOFF FAIL jadraque_tpa: 27 passed; failed: slack`, -5.0 ps of setup at SS on three
+endpoints of a new path through the round robin into the job registers. cd6cb63 registers the
+round robin's next two walkers to mend that path. Its benches pass, but its layout has not been
+built, so **there is no release after 1.2**, and the README's targets table stays that of release 1.2.
+
+| Target | Limit | ced9b92, flow run 33 | cd6cb63 |
+|---|---|---|---|
+| Sustained throughput, workload (committed draw) | at least 2.88 | 3.239 (100 other draws 3.216 to 3.249, `make workload-draws`) | 3.239 (Verilator bench) |
+| Request to data, no contention | at most 9 cycles | 4 to 7 on every bank; `FIGURE req_to_data_max_cycles 8` | `FIGURE req_to_data_max_cycles 8` |
+| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 passed, +15.0 / +5.1 ps | not built |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, slack only: setup -5.0 ps at SS, hold +7.7 ps at FF, 95.7 mW | not built |
+| Flat setup and hold | no negative slack | -5.0 ps at SS (same path), +5.4 ps at FF | not built |
+| Port budgets (`make budgets`) | each met | every group at SS and FF | not built |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 (a new survivor in the round robin, see Open items) |
+
+## Targets and results of release 1.2
 
 Every figure is from flow run 32, the clean build of release 1.2 (runs/release-1.2.rst), unless a
-row says otherwise.
+row says otherwise. The RTL after release 1.2 is covered in the section above.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -98,6 +127,22 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
 
 ## Open items and known weaknesses
 
+- The top of ced9b92 misses setup by 5.0 ps at SS on three endpoints (flow run 33), on the path
+  from `last_walker` through the round robin, the job-register room check and the beat decode to
+  the job registers' clock-gate enables. cd6cb63 registers the round robin's next two walkers; its
+  clean build (flow run 34) had not reached the top's layout at this writing. Until it signs off,
+  release 1.2 is the last release.
+- At cd6cb63 the top's mutant check leaves a new survivor in control logic (16 of 20, bar 14): bit 0
+  of `previous + 2` stuck at 0 in the registered round robin's no-push candidate. It shows only
+  with a disabled walker between two enabled ones (enables such as `4'b1011`), which no bench run
+  sends. A run with such enables is still to be written.
+- The assertion of `rst_n` reaches `tess_ready` 227.9 ps later at SS (run 33's wires, through the
+  synchronizer's asynchronous clear, which sign-off does not time). An assertion closer than that
+  to a rising edge can still see a transfer at that edge.
+- A read and a write of one row in one cycle return the old record in RTL simulation. In the
+  layout that rests on the SRAM's behaviour when both its clocks rise together, which its view
+  does not state, and on the skew between its `rclk` and `wclk`, which nothing checks.
+
 - The top's stages are given the partition's setup budgets only. An SDC delay has one value for
   every corner, and the flow's sessions time SS, TT and FF together, so hold budgets set from FF
   put about 100 ps of false hold misses at SS (runs/correlation.rst, Budgets in the top's
@@ -159,6 +204,7 @@ Rumur from Debian's packages for `make model`.
 |---|---|
 | `make check` | the landing checks that CI runs (`.ci/run` calls it): model tests, the four-state reset simulation, both benches with coverage and mutants, `tpa_bank` through global placement with its early sign-off, floorplan check and scan shift simulation (and the cases that must fail), and the top's early sign-off on its netlist; it ends with a line `N passed, N failed` |
 | `make vectors` | regenerates `tests/cases` from the reference model |
+| `make workload-draws` | the workload run on the committed draw and 100 other draws of its outer edges |
 | `make model` | runs the two Murphi protocol models (outside CI, about five minutes) |
 | `make place-bank`, `make place-top` | synthesis, floorplan, power grid and placement of each level |
 | `make route-tpa_bank`, `make gds-tpa_bank`, `make views-tpa_bank` | the partition's routing, its GDS and its hand-off views (LEF, Liberty per corner) |
