@@ -12,8 +12,8 @@ crossbar and the clock trunk.
 
 The RTL was frozen at commit 443e57a, at which the workload run sustained 2.88 triangles per
 cycle, and it stayed so up to release 1.2. Later RTL changes need a reason from a report, a review
-or a failing test. Three have been made since release 1.2 (section After release 1.2). The top bench turns
-the partition's protocol assertions off (`$assertoff`) until the reset has passed the top's
+or a failing test. Three have been made since release 1.2 (section After release 1.2). The top
+bench turns the partition's protocol assertions off (`$assertoff`) until the reset has passed the top's
 synchronizer and the partitions' reset registers, since from a random start they judge state
 that reset has not yet reached.
 
@@ -29,8 +29,8 @@ Release 1.2 is commit 592d8b0. It repairs the top against its budget shares and 
 repair margins from the measured correlation of the global-route estimate with the extracted
 wires (runs/correlation.rst). Its clean build, flow run 32, exits 0: `SIGNOFF PASS` at both levels
 and every own check passed, `make budgets` at SS and FF on all eight partitions included. The
-commits after 592d8b0 change only documents, `runs/` and the wording of the correlation report
-(`scripts/correlation.py`), which the build does not run.
+commits from 592d8b0 to fefe145 change only documents, `runs/` and the wording of the correlation
+report (`scripts/correlation.py`), which the build does not run. The picture above is run 32's top.
 
 ## After release 1.2
 
