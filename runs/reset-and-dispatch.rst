@@ -116,5 +116,7 @@ no-push candidate of the first walker, which only enables with a disabled walker
 enabled ones can reach, and no run sends them.
 
 Flow run 34, ``make -j2 -k signoff`` in a fresh clone of cd6cb63, was started at 19:35 and had
-not reached the top's layout when this record was written. No figure of its layout exists, so
-whether cd6cb63 closes the top is open.
+reached the top's placement when this record was written. There the worst setup slack is +27.3 ps
+(ideal clocks, the placement stage's own report), with no dispatch path among the reported ones,
+against -1.5 ps in run 33, whose worst path was the one above. That is no figure of a routed
+layout, so whether cd6cb63 closes the top is open.

@@ -508,4 +508,5 @@ register per walker): the partition ``SIGNOFF PASS``; the top ``SIGNOFF FAIL`` o
 -5.0 ps of setup at SS on a path that the job registers made; every own check passed but flat
 timing, on the same path (runs/reset-and-dispatch.rst).
 Run 34 is the same in a fresh clone of cd6cb63 (the round robin's next two walkers registered),
-started at 19:35; it had not reached the top's layout when the record was written.
+started at 19:35; it had reached the top's placement (+27.3 ps, ideal clocks) when the record
+was written.

@@ -130,7 +130,8 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
 - The top of ced9b92 misses setup by 5.0 ps at SS on three endpoints (flow run 33), on the path
   from `last_walker` through the round robin, the job-register room check and the beat decode to
   the job registers' clock-gate enables. cd6cb63 registers the round robin's next two walkers; its
-  clean build (flow run 34) had not reached the top's layout at this writing. Until it signs off,
+  clean build (flow run 34) had reached only the top's placement at this writing, where setup
+  reads +27.3 ps (run 33: -1.5 ps, on that path). Until it signs off,
   release 1.2 is the last release.
 - At cd6cb63 the top's mutant check leaves a new survivor in control logic (16 of 20, bar 14): bit 0
   of `previous + 2` stuck at 0 in the registered round robin's no-push candidate. It shows only
