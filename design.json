@@ -54,7 +54,7 @@
       "+test=latency",
       "+test=backpressure +then=job_stall",
       "+test=stalls",
-      "+test=config",
+      "+test=config +then=config_gaps",
       "+test=reset +then=reset_async",
       "+test=degenerate",
       "+test=small",

@@ -178,6 +178,69 @@ def case_config(rng):
     return stream.beats
 
 
+GAP_SETTINGS = (
+    (0b1011, 40),
+    (0b1101, 94),
+    (0b0101, 127),
+    (0b1010, 0),
+    (0b1001, 17),
+    (0b1110, 63),
+)
+
+GAP_PATCHES = (
+    (TRIANGLE, 1, 0),
+    (QUAD, 3, 1),
+    (TRIANGLE, 2, 0),
+    (QUAD, 2, 2),
+    (TRIANGLE, 4, 0),
+    (TRIANGLE, 5, 0),
+    (QUAD, 6, 4),
+    (QUAD, 9, 5),
+    (TRIANGLE, 9, 0),
+    (QUAD, 16, 12),
+    (QUAD, 24, 20),
+)
+
+
+def steer(stream, walker, least=0):
+    sent = 0
+    while sent < least or model.run_stream(stream.beats).jobs[-1].walker != walker:
+        stream.patch(TRIANGLE, (1, 1, 1), 1, 0)
+        sent += 1
+
+
+def case_config_gaps(rng):
+    """Walker enables with a disabled walker between two enabled ones, each held for the 35 jobs
+    of one shuffled pass over GAP_PATCHES, so that the round robin wraps many times under it.
+
+    The settings are sent forwards and then back, which changes every pair of neighbours in both
+    directions. Single triangles ahead of each configuration beat leave the last job on each
+    enabled walker in turn, and every second beat comes in mid-patch, one beat before the end of
+    the last of them. Halfway through each pass an all-zero configuration beat must be ignored.
+    """
+    stream = StreamBuilder(0x0700)
+    enable = model.RESET_ENABLE
+    for index, (next_enable, threshold) in enumerate(GAP_SETTINGS + GAP_SETTINGS[-2::-1]):
+        walkers = [w for w in range(model.WALKERS) if enable >> w & 1]
+        config = model.config_beat(next_enable, threshold)
+        if index % 2:
+            steer(stream, walkers[index % len(walkers)], least=1)
+            stream.beats.insert(len(stream.beats) - 1, config)
+        else:
+            if index:
+                steer(stream, walkers[index % len(walkers)])
+            stream.beats.append(config)
+        enable = next_enable
+
+        patches = list(GAP_PATCHES)
+        rng.shuffle(patches)
+        for position, (domain, inside_u, inside_v) in enumerate(patches):
+            if position == len(patches) // 2:
+                stream.config(0b0000, rng.randint(0, 127))
+            stream.patch(domain, varied_edges(rng, domain, inside_u, inside_v), inside_u, inside_v)
+    return stream.beats
+
+
 def case_reset_a(rng):
     stream = StreamBuilder(0x6000)
     random_patches(stream, rng, 16, 3000)
@@ -339,6 +402,7 @@ CASES = {
     "hotspot": (case_hotspot, 113),
     "crowd": (case_crowd, 114),
     "job_stall": (case_job_stall, 115),
+    "config_gaps": (case_config_gaps, 116),
 }
 
 

@@ -933,7 +933,7 @@ module jadraque_tpa_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload", "backpressure", "config", "degenerate", "small", "idle_bank", "random": begin
+      "workload", "backpressure", "config", "config_gaps", "degenerate", "small", "idle_bank", "random": begin
         load_case(name);
         source_on = 1'b1;
         run_stream();
