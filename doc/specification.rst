@@ -890,6 +890,12 @@ watchdog fails any run that makes no progress for 20,000 cycles. The bank has it
      - Random gaps in ``tess_valid`` and random ready
    * - ``config``
      - Threshold 94 and 127, enables 0000 and 0001 sent in mid-patch, then a factor-64 quad
+   * - ``config_gaps``
+     - After ``config`` in its run. Enables 1011, 1101, 0101, 1010, 1001 and 1110 in turn and
+       back again, with thresholds from 0 to 127, each followed by eleven patches from a triangle
+       n = 1 to a 24 x 20 quad. Single triangles ahead of each configuration beat leave the last
+       job on a chosen enabled walker, and a beat with enables 0000 within each setting must be
+       ignored.
    * - ``reset``
      - Reset in mid-traffic, then a new stream offered in the first cycle after reset ends
    * - ``reset_async``
@@ -921,8 +927,8 @@ watchdog fails any run that makes no progress for 20,000 cycles. The bank has it
      - A random mix of patches with random stalls and backpressure
 
 The top testbench runs must together take less than 40 s in Verilator. The sign-off tool takes
-at most twelve runs, so ``reset_async`` and ``job_stall`` follow ``reset`` and ``backpressure``
-after a reset within the same runs (``+then=``). The bank testbench has
+at most twelve runs, so ``reset_async``, ``job_stall`` and ``config_gaps`` follow ``reset``,
+``backpressure`` and ``config`` after a reset within the same runs (``+then=``). The bank testbench has
 the runs ``collide``, ``first_write``, ``queue_full``, ``fairness``, ``latency``, ``free_pointer``,
 ``reset`` and ``random``.
 
@@ -931,12 +937,10 @@ Mutants that survive
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic at each level.
 With the runs above it passes at both levels: 28 of 30 and 18 of 20 in the partition, 26 of 30
-and 17 of 20 at the top (RTL of ced9b92). Every survivor in the table was worked through against
-the specification, and no stream within the interface contract reaches any of the seven at the
-top. The registered round robin of cd6cb63 adds an eighth at the top, 16 of 20 in control logic:
-bit 0 of ``previous + 2`` stuck at 0 in the no-push candidate of the first walker. It shows only
-when the walker two after the last one is enabled and the one between them is not (enables such
-as ``4'b1011``), which no run sends, so a run with such enables can catch it.
+and 17 of 20 at the top (mutant check of 23391e0). Every survivor in the table was worked through
+against the specification, and no stream within the interface contract reaches any of the seven
+at the top. The round robin's candidates are caught by ``config_gaps`` only, since a stuck bit in
+the candidate two walkers on shows only when the walker between is disabled.
 
 .. list-table::
    :header-rows: 1
