@@ -311,14 +311,13 @@ if {$moved > 0 || [dict size [outlines]] != [dict size $outlines_routed]} {
 }
 
 # buffers
-# hold at the ports and slew behind a driver that is already SLVT need cells of their own, which
-# eco_buffers.tcl adds, legalised around the locked placed cells and routed incrementally. It is
-# off: on the top it added 205 cells (204 against hold, 1 against slew), and in two trials the
-# detailed router still had about 1,000 markers after its first pass, among them 221 M1 and about
-# 500 M2 spacing markers that did not change from pass to pass, whether the neighbouring nets kept
-# their guides or not (runs/top-eco-buffers.rst). Each pass takes about half an hour here.
-set eco_buffers 0
-if {$eco_buffers} {
+# slew behind a driver that is already SLVT needs a buffer of its own, which eco_buffers.tcl adds,
+# legalised around the locked placed cells and routed incrementally. It runs only where a pin is
+# still over its limit. Its hold buffers stay off: on the top they added 204 cells, and in two
+# trials the detailed router still had about 1,000 markers after its first pass, among them 221 M1
+# and about 500 M2 spacing markers that did not change from pass to pass (runs/top-eco-buffers.rst).
+set eco_hold_buffers 0
+if {[llength [slew_violators]] > 0} {
   source flow/stages/eco_buffers.tcl
 }
 

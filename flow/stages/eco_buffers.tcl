@@ -21,7 +21,7 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 global_route -start_incremental
 
-# slew: every load of a net still over its limit is moved behind one buffer at the loads' centre,
+# slew: every load of a net still over its limit is moved behind one buffer at the load pins' centre,
 # so that the driver sees one short wire and the buffer drives the rest
 set eco_slew_buffer BUFx4f_ASAP7_75t_L
 set slew_nets [dict create]
@@ -41,10 +41,14 @@ dict for {name net} $slew_nets {
   }
   set x 0.0
   set y 0.0
+  # pin positions, since a partition's centre lies 48 um inside it from its pins
   foreach pin $loads {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set x [expr {$x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-    set y [expr {$y + [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    if {!$found} {
+      utl::error FLW 44 "load pin [get_full_name $pin] has no position"
+    }
+    set x [expr {$x + [ord::dbu_to_microns $pin_x]}]
+    set y [expr {$y + [ord::dbu_to_microns $pin_y]}]
   }
   set x [expr {$x / [llength $loads]}]
   set y [expr {$y / [llength $loads]}]
@@ -61,9 +65,11 @@ set eco_hold_margin 10
 estimate_parasitics -placement
 annotate_parasitics
 puts [format "eco: hold %.1f ps before the hold repair" [worst_slack -min]]
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
-set_dont_use $dont_use_cells
+if {$eco_hold_buffers} {
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
+  set_dont_use $dont_use_cells
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
