@@ -14,11 +14,11 @@ name the run that measured them.
 Outline and pins
 ----------------
 
-The die is 271.2 x 250.0 um (67,806 um2, aspect ratio 1.085), as measured by top sign-off on flow
-run 32. The partitions stand in two columns of four with a band of 74.5 um between them
+The die is 272.6 x 250.0 um (68,157 um2, aspect ratio 1.091), as measured by top sign-off on flow
+run 35. The partitions stand in two columns of four with a band of 74.5 um between them
 that holds the top's logic. The partitions keep at least 2.16 um from the die edge, and the
 channels between the partitions of a column are at most 4.08 um wide (``make layout-metrics`` on
-flow run 32) and hold no cells. Standard cells are placed in the band only, 1.08 um clear
+flow run 35) and hold no cells. Standard cells are placed in the band only, 1.08 um clear
 of the partitions.
 
 Every signal pin lies on the north or the south edge, within the band's width, and is spread
@@ -108,7 +108,7 @@ The chip grid connects to the M9 straps.
 The static IR-drop limit of 2% per rail covers the block alone and is shared as 0.6% inside each
 partition and 1.4% in the top, because the drops of the two levels add. The drop of the chip grid
 up to the block's M9 pins comes on top of it. Each SRAM is taken at 1.5 mW for IR drop. The block
-draws 95.0 mW on the top testbench's workload (top sign-off on flow run 32). The following table is
+draws 95.8 mW on the top testbench's workload (top sign-off on flow run 35). The following table is
 generated.
 
 .. include:: integration_figures.rst
@@ -288,18 +288,18 @@ earlier releases and their builds are in runs/releases.rst. The following stay o
 
 * The partition SDC's port budgets missed on 27 groups at SS and 5 at FF on release 1.0 (flow
   run 23), and on one item on release 1.1 (the top's share of ``rt_*`` on ``u_bank3``, 13.7 ps
-  over, flow runs 30 and 31). On release 1.2 (flow run 32) every group of every partition meets
-  its budget at SS and at FF. The top was closed with the partition's outputs at their budgeted
+  over, flow runs 30 and 31). On releases 1.2 and 1.3 (flow runs 32 and 35) every group of every
+  partition meets its budget at SS and at FF. The top was closed with the partition's outputs at their budgeted
   arrival and its inputs at their budgeted required time, for setup, rather than at the view's
   (runs/release-1.2.rst); a top that integrates this partition should be closed the same way. Its
   stages do not see the minimum budgets, which ``make budgets`` judges at FF.
-* The hand-off check passes on flow run 32 (761 of 761 arcs within 2%) with the partition's view
+* The hand-off check passes on flow run 35 (761 of 761 arcs within 2%) with the partition's view
   holding ``scan_en`` to 60 ps; on flow run 29, at 130 ps, the ``scan_en`` setup arc was 23.9 ps
   short. The view's input arcs are written at its driving cell's edge, so an input driven near
   its 300 ps limit carries such an error.
 * The partition's views of release 1.1 limit the slew at its inputs to 300 ps and the load on its
   outputs to 30 fF. A top built against release 1.0's views drives partition inputs at up to
   about 500 ps on its routed wires, over the kit's 320 ps, which no check of either level sees.
-  On flow run 32 the top's worst slew is 317.6 ps against 320 ps (its ECO stage's log) and its
-  worst hold at FF +10.5 ps.
+  On flow run 35 the top's worst slew at a partition input is 299.2 ps against 300 ps and
+  elsewhere 319.5 ps against 320 ps (sign-off), and its worst hold at FF +2.6 ps.
 * The SRAM views are typical only, so every SRAM figure is an estimate.

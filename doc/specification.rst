@@ -502,11 +502,12 @@ SLVT cells may make up at most 25% of the cells. The top repairs timing at globa
 of setup margin, since its routed wires across the band cost about 60 ps against the estimate, and
 35% below the slew and capacitance limits, since its routed wires came out up to 33% above the
 estimate in flow run 25; at placement and after the clock tree it repairs 20% below them. The
-partition repairs 10% below them at all three. After routing the top repairs slew and setup only by
+partition repairs 10% below them at all three. After routing both levels repair slew and setup by
 exchanging cells for their faster-Vt twins, which keep outline and pins, within 20% SLVT. Flops
-take a twin only where their own output breaks the slew limit. The parasitics for this repair are
-extracted in a separate session, because extraction removes the router's patch shapes from the
-database that it runs on.
+take a twin only where their own output breaks the slew limit. A net that is still over its slew
+limit after that gets one buffer at the centre of its load pins, and the nets that the buffer
+splits are routed again incrementally. The parasitics for this repair are extracted in a separate
+session, because extraction removes the router's patch shapes from the database that it runs on.
 
 The bank's grant with its SRAM read issue and the walker's step decision are loops that cannot be
 pipelined, and each must close in one cycle within the SLVT share.
@@ -702,9 +703,9 @@ The worst top part (773.7 ps on ``u_bank3``) and the worst partition part (233.6
 serve. Release 1.2 closes the top against the shares: after the clock tree its stages time
 every partition output at its budgeted arrival and every input at its budgeted required time,
 for setup, from this SDC's budgets, and estimate the wires with layer RC fitted to the
-extraction. In its clean build (flow run 32) the top's share of the return crossing passes on all
-eight, by 10.5 ps at least (``u_bank3``), and every other group passes at SS and FF
-(runs/release-1.2.rst). The minimum budgets are not given to the top's stages, since one SDC value
+extraction. In release 1.3 (flow run 35) the top's share of the return crossing passes on all
+eight, by 23.3 ps at least, and every other group passes at SS and FF (integration notes, Port
+budgets). The minimum budgets are not given to the top's stages, since one SDC value
 serves every corner of its sessions; ``make budgets`` judges them at FF.
 
 Minimum delays

@@ -4,7 +4,7 @@ The reset at the ports and the job registers: RTL change after release 1.2
 Two faults at the block's ports were found after release 1.2, both in the top's RTL. This record
 gives their cause and repair, the runs that show them, and flow run 33, the clean build of the
 repaired RTL, whose top misses setup by 5.0 ps on a path that the repair made. That path is
-mended in the RTL at cd6cb63, whose layout has not been built.
+mended in the RTL at cd6cb63, which release 1.3 lays out.
 
 Cause and repair
 ----------------
@@ -115,8 +115,6 @@ check (``signoff run --only lock,design,bench,coverage,mutants``) passes with 26
 no-push candidate of the first walker, which only enables with a disabled walker between two
 enabled ones can reach, and no run sends them.
 
-Flow run 34, ``make -j2 -k signoff`` in a fresh clone of cd6cb63, was started at 19:35 and had
-reached the top's placement when this record was written. There the worst setup slack is +27.3 ps
-(ideal clocks, the placement stage's own report), with no dispatch path among the reported ones,
-against -1.5 ps in run 33, whose worst path was the one above. That is no figure of a routed
-layout, so whether cd6cb63 closes the top is open.
+The ``config_gaps`` run (23391e0) sends such enables and catches that mutant, so the top's
+mutant check is back at 26 of 30 and 17 of 20. The layout of cd6cb63 closes setup at +29.3 ps
+(flow run 34), and release 1.3 signs it off (runs/release-1.3.rst).

@@ -452,6 +452,50 @@ off.
      - 73,072
      - 10,561
      - reset-and-dispatch
+   * - 34
+     - tpa_bank
+     - GDS and whole sign-off (PASS), from a clean checkout
+     - +15.0
+     - 0
+     - +5.1
+     - none
+     - 0
+     - 17,799
+     - 3,375
+     - release-1.3
+   * - 34
+     - jadraque_tpa
+     - GDS and whole sign-off (FAIL on electrical alone), from a clean checkout
+     - +29.3
+     - 0
+     - +2.3
+     - none
+     - 0
+     - 73,109
+     - 10,445
+     - release-1.3
+   * - 35
+     - tpa_bank
+     - ECO stage again (unchanged database) and whole sign-off (PASS)
+     - +15.0
+     - 0
+     - +5.1
+     - none
+     - 0
+     - 17,799
+     - 3,375
+     - release-1.3
+   * - 35
+     - jadraque_tpa
+     - ECO stage with slew buffers, GDS and whole sign-off (PASS), on run 34's routed database
+     - +29.3
+     - 0
+     - +2.6
+     - none
+     - 0
+     - 73,111
+     - 10,445
+     - release-1.3
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -507,6 +551,12 @@ Run 33 is ``make -j2 -k signoff`` in a fresh clone of ced9b92 (the top's reset g
 register per walker): the partition ``SIGNOFF PASS``; the top ``SIGNOFF FAIL`` on slack alone,
 -5.0 ps of setup at SS on a path that the job registers made; every own check passed but flat
 timing, on the same path (runs/reset-and-dispatch.rst).
-Run 34 is the same in a fresh clone of cd6cb63 (the round robin's next two walkers registered),
-started at 19:35; it had reached the top's placement (+27.3 ps, ideal clocks) when the record
-was written.
+Run 34 is the same in a fresh clone of cd6cb63 (the round robin's next two walkers registered).
+It was stopped during the top's clock-tree stage and started again in the same clone and build,
+so that stage ran twice and every other stage once: the partition ``SIGNOFF PASS``; the top
+``SIGNOFF FAIL`` on electrical alone, two partition inputs 2 to 3% over their 300 ps slew limit;
+every own check passed (runs/release-1.3.rst).
+Run 35 is ``make -j2 -k signoff`` at c84115c (slew buffers in the ECO stage) in a fresh clone whose
+``build/`` is a copy of run 34's. Both levels' ECO stages ran again. The partition's wrote the
+database that it wrote in run 34, so only the top's later stages followed, then sign-off of both
+levels and every own check (runs/release-1.3.rst).

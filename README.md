@@ -11,108 +11,93 @@ crossbar and the clock trunk.
 ![routed top](runs/jadraque_tpa_routed.png)
 
 The RTL was frozen at commit 443e57a, at which the workload run sustained 2.88 triangles per
-cycle, and it stayed so up to release 1.2. Later RTL changes need a reason from a report, a review
-or a failing test. Three have been made since release 1.2 (section After release 1.2). The top
-bench turns the partition's protocol assertions off (`$assertoff`) until the reset has passed the top's
-synchronizer and the partitions' reset registers, since from a random start they judge state
-that reset has not yet reached.
+cycle. Later RTL changes need a reason from a report, a review or a failing test. Release 1.3
+carries three such changes to the top (runs/reset-and-dispatch.rst):
+
+- `tess_ready` and every `triN_valid` are gated by the synchronized reset, so that no transfer
+  completes between the assertion of `rst_n` and the next clock edge (ced9b92).
+- Each walker has a job register of its own in the distributor, so that a job for a busy walker
+  no longer holds back the jobs of idle ones (ced9b92). This also raised the workload run from
+  2.880 to 3.239 triangles per cycle.
+- The round robin's next two walkers are registered, taking it off the path into the job
+  registers (cd6cb63).
+
+The top bench turns the partition's protocol assertions off (`$assertoff`) until the reset has
+passed the top's synchronizer and the partitions' reset registers, since from a random start they
+judge state that reset has not yet reached.
 
 ## Releases
 
-| Release | Commit | Clean build | `tpa_bank` | `jadraque_tpa` | Own checks | Record |
+| Release | Commit | Build | `tpa_bank` | `jadraque_tpa` | Own checks | Record |
 |---|---|---|---|---|---|---|
-| 1.0 | a2a9e38 | flow run 24, 2 h 39 min | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all but `make budgets` (27 items at SS, 5 at FF) | runs/releases.rst |
-| 1.1 | e4e5148 | flow run 30, 3 h 38 min (run 31 repeated it) | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all but `make budgets` (1 item at SS) | runs/releases.rst |
-| 1.2 | 592d8b0 | flow run 32, 3 h 4 min | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all, `make budgets` included | runs/release-1.2.rst |
+| 1.0 | a2a9e38 | flow run 24, clean, 2 h 39 min | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all but `make budgets` (27 items at SS, 5 at FF) | runs/releases.rst |
+| 1.1 | e4e5148 | flow run 30, clean, 3 h 38 min (run 31 repeated it) | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all but `make budgets` (1 item at SS) | runs/releases.rst |
+| 1.2 | 592d8b0 | flow run 32, clean, 3 h 4 min | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all, `make budgets` included | runs/release-1.2.rst |
+| 1.3 | c84115c | flow run 35, from the ECO stage on flow run 34's clean build of cd6cb63 | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all, `make budgets` included | runs/release-1.3.rst |
 
-Release 1.2 is commit 592d8b0. It repairs the top against its budget shares and takes its
-repair margins from the measured correlation of the global-route estimate with the extracted
-wires (runs/correlation.rst). Its clean build, flow run 32, exits 0: `SIGNOFF PASS` at both levels
-and every own check passed, `make budgets` at SS and FF on all eight partitions included. The
-commits from 592d8b0 to fefe145 change only documents, `runs/` and the wording of the correlation
-report (`scripts/correlation.py`), which the build does not run. The picture above is run 32's top.
+Release 1.3 is commit c84115c. Its layout was not built in one run from an empty `build/`. Flow
+run 34, a clean build of cd6cb63, signed off the partition, and its top failed only on the slew
+at two partition inputs (310.3 and 306.7 ps against the view's 300 ps). c84115c lets the ECO
+stage buffer a net that the Vt exchange leaves over its slew limit. Flow run 35 ran `make -j2 -k
+signoff` at c84115c on a copy of run 34's build, so only the two levels' ECO stages and what
+follows them ran again. Every input of the earlier stages is the same at cd6cb63 and c84115c,
+which differ only in the top bench, its case vectors and their generator, the bench's run list
+in `design.json`, documents and the ECO scripts. A build from an empty `build/` at c84115c has
+not been run. The commits after c84115c change only documents
+and `runs/`. The picture above is run 35's top.
 
-## After release 1.2
+## Targets and results of release 1.3
 
-Two faults at the ports were mended in the top's RTL after release 1.2 (runs/reset-and-dispatch.rst):
-
-- `tess_ready` and every `triN_valid` stayed high from the assertion of `rst_n` to the next clock
-  edge, so a transfer could complete while the block was in reset. They are now gated by the
-  synchronized reset (ced9b92).
-- One shared job queue in the distributor let a job for a walker with a full queue hold back the
-  jobs of idle walkers. Each walker now has a job register of its own (ced9b92). This also raised
-  the workload run from 2.880 to 3.239 triangles per cycle.
-
-The top bench has a run for each fault (4838f1b), and both fail on the RTL of release 1.2. Flow
-run 33, the clean build of ced9b92, signs off the partition but not the top:
-`SIGNOFF FAIL jadraque_tpa: 27 passed; failed: slack`, -5.0 ps of setup at SS on three
-endpoints of a new path through the round robin into the job registers. cd6cb63 registers the
-round robin's next two walkers to mend that path. Its benches pass, but its layout has not been
-built, so **there is no release after 1.2**, and the README's targets table stays that of release 1.2.
-
-| Target | Limit | ced9b92, flow run 33 | cd6cb63 |
-|---|---|---|---|
-| Sustained throughput, workload (committed draw) | at least 2.88 | 3.239 (100 other draws 3.216 to 3.249, `make workload-draws`) | 3.239 (Verilator bench) |
-| Request to data, no contention | at most 9 cycles | 4 to 7 on every bank; `FIGURE req_to_data_max_cycles 8` | `FIGURE req_to_data_max_cycles 8` |
-| Partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 passed, +15.0 / +5.1 ps | not built |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, slack only: setup -5.0 ps at SS, hold +7.7 ps at FF, 95.7 mW | not built |
-| Flat setup and hold | no negative slack | -5.0 ps at SS (same path), +5.4 ps at FF | not built |
-| Port budgets (`make budgets`) | each met | every group at SS and FF | not built |
-| Mutants, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 16 of 20 (a new survivor in the round robin, see Open items) |
-
-## Targets and results of release 1.2
-
-Every figure is from flow run 32, the clean build of release 1.2 (runs/release-1.2.rst), unless a
-row says otherwise. The RTL after release 1.2 is covered in the section above.
+Every figure comes from flow run 35 (release 1.3, c84115c) unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput, workload mix | at least 2.88 triangles per cycle (fixed at RTL freeze) | 2.88 | top sign-off bench and `make req-to-data` (workload), flow run 32; RTL of 443e57a |
-| Request to data per bank, no contention | at most 9 cycles | 4 to 7 on every bank, mean 5.0 to 5.4 (crowded: up to 13) | `make req-to-data`, flow run 32 |
-| Bank rq_ to rt_ latency | 2 to 5 cycles | at most 5 | partition sign-off bench, flow run 32 |
-| Line and branch coverage, both levels | at least 90% | 100% and 100% | sign-off of both levels, flow run 32 |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition sign-off, flow run 32 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin) | top sign-off, flow run 32 |
-| Partition setup and hold, extracted, 5% OCV | no negative slack | +15.0 ps setup at SS, +5.1 ps hold at FF, both modes | partition sign-off, flow run 32 |
-| Top setup and hold | no negative slack | +32.8 ps setup at SS, +10.5 ps hold at FF, both modes (release 1.1: +11.1 and +8.1) | top sign-off, flow run 32 |
-| Flat setup and hold, both levels | no negative slack | +15.0 ps setup at SS, +5.4 ps hold at FF, both modes | `make flat-timing`, flow run 32 |
-| SRAM read address and enable, flat | 20 ps of margin | 39.9 ps | `make flat-timing`, flow run 32 |
-| Port budgets of the partition SDC against flat timing | each budget met | every group of every partition, at SS and at FF (release 1.1: 1 item at SS) | `make budgets`, flow run 32 |
-| Slew, capacitance, fanout | within the Liberty and SDC limits | no miss at either level; the top's worst slew 317.6 ps against 320 ps, the partition's worst output slew 74.1 ps against 80 ps (ECO stage logs) | sign-off of both levels and the ECO stages, flow run 32 |
-| Partition utilization at floorplan | 52% | 52.1% (72.8% routed, sign-off's figure) | `make layout-metrics` and partition sign-off, flow run 32 |
-| Die aspect ratio | at most 1.25 | 1.085 (271.2 x 250.0 um) | top sign-off, flow run 32 |
-| Top outline | at most 68,480 um2 | 67,806 um2 | top sign-off, flow run 32 |
-| Partition outline | 5,556 to 5,668 um2 | 5,612 um2 | partition sign-off, flow run 32 |
-| Plain top channels | at most 12 um | 4.08 um at most | `make layout-metrics`, flow run 32 |
-| SLVT share | at most 25% of cells, and of each loop | partition 4.1%, top 0.4%, grant loop 17.0%, step loop 2.0% | `make layout-metrics`, flow run 32 |
-| Partition cells | ceiling 44,000 | 14,717 synthesized, 17,799 placed | partition sign-off, flow run 32 |
-| Top cells | ceiling 116,000 | 57,656 synthesized, 71,669 placed, of them 11,426 hold cells | top sign-off, flow run 32 |
-| Partition clock insertion | 350 ps (target 250) | 264.1 to 265.7 ps from the pin to the latest flop at SS, above the target | `make insertion-delay`, flow run 32 |
-| Top trunk to a partition pin | 200 ps | 157.7 to 169.1 ps at SS | `make insertion-delay`, flow run 32 |
-| Top flops against the partitions' flops | -50 to +45 ps | -29.5 to +34.9 ps against their mean of 415.7 ps at SS | `make insertion-delay`, flow run 32 |
-| Block pin to any flop or SRAM | 595 ps | 450.6 ps at SS | `make insertion-delay`, flow run 32 |
-| Partition power on its bench workload | | 8.99 mW, the SRAMs 0.503 and 0.504 mW (budget 1.5 mW each) | partition sign-off, flow run 32 (`power/instances.tsv`) |
-| Block power on the top bench workload | | 95.0 mW | top sign-off, flow run 32 |
-| Static IR drop | 0.6% partition, 1.4% top | 0.35% partition (2.47 mV); 1.06% top (7.45 mV) | sign-off of both levels, flow run 32 |
-| DRC | no class of error beyond a stock block's | none at either level; partition 18,665 markers in 15 rules and top 79,917 in 17 rules, all of rules that stock blocks break too | sign-off of both levels, flow run 32 |
-| Routing and LVS | no marker, no short | none at either level (7 detailed-routing passes at each level, each ending at 0 violations) | sign-off of both levels, flow run 32 |
-| `make signoff` from a clean checkout | at most 5 hours | 3 h 4 min | flow run 32 |
-| Scan shift through every chain | every chain | partition 5 passed, 0 failed (4 of 4 chains); top 17 passed, 0 failed (16 of 16 chains, 53,297 flops, through the partitions' chains) | `make scan-shift-bank` and `make scan-shift-top`, flow run 32 |
-| Hand-off Liberty against flat timing | each input arc within 2% at SS | 761 of 761 | `make handoff-check`, flow run 32 |
+| Sustained throughput, workload mix | at least 2.88 triangles per cycle (fixed at RTL freeze) | 3.239 (100 other draws of the outer edges 3.216 to 3.249, mean 3.235) | top sign-off bench and `make req-to-data`; the draws by `make workload-draws` on ced9b92, whose bench cycles cd6cb63 repeats |
+| Request to data per bank, no contention | at most 9 cycles | 4 to 7 on every bank, mean 5.1 to 5.4 (crowded: up to 13) | `make req-to-data` |
+| Bank rq_ to rt_ latency | 2 to 5 cycles | at most 5 | partition sign-off bench |
+| Line and branch coverage, both levels | at least 90% | 100% and 100% | sign-off of both levels |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 28 of 30 and 18 of 20 | partition sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30 and 17 of 20 (no margin on the first) | top sign-off |
+| Partition setup and hold, extracted, 5% OCV | no negative slack | +15.0 ps setup at SS, +5.1 ps hold at FF, both modes | partition sign-off |
+| Top setup and hold | no negative slack | +29.3 ps setup at SS, +2.6 ps hold at FF, both modes (release 1.2: +32.8 and +10.5) | top sign-off |
+| Flat setup and hold, both levels | no negative slack | +15.0 ps setup at SS, +5.4 ps hold at FF, both modes | `make flat-timing` |
+| SRAM read address and enable, flat | 20 ps of margin | 40.0 ps | `make flat-timing` |
+| Port budgets of the partition SDC against flat timing | each budget met | every group of every partition, at SS and at FF | `make budgets` |
+| Slew, capacitance, fanout | within the Liberty and SDC limits | no miss at either level; the top's worst slew at a partition input 299.2 ps against 300 ps (`u_bank7/wr_data[77]`), elsewhere 319.5 ps against 320 ps | sign-off of both levels |
+| Partition utilization at floorplan | 52% | 52.1% (72.8% routed, sign-off's figure) | `make layout-metrics` and partition sign-off |
+| Die aspect ratio | at most 1.25 | 1.091 (272.6 x 250.0 um) | top sign-off |
+| Top outline | at most 68,480 um2 | 68,157 um2 | top sign-off |
+| Partition outline | 5,556 to 5,668 um2 | 5,612 um2 | partition sign-off |
+| Plain top channels | at most 12 um | 4.08 um at most | `make layout-metrics` |
+| SLVT share | at most 25% of cells, and of each loop | partition 4.1%, top 0.5%, grant loop 17.0%, step loop 3.3% | `make layout-metrics` |
+| Partition cells | ceiling 44,000 | 14,717 synthesized, 17,799 placed | partition sign-off |
+| Top cells | ceiling 116,000 | 58,954 synthesized, 73,111 placed, of them 11,887 hold cells | top sign-off; hold cells counted in the final netlist |
+| Partition clock insertion | 350 ps (target 250) | 263.9 to 265.5 ps from the pin to the latest flop at SS, above the target | `make insertion-delay` |
+| Top trunk to a partition pin | 200 ps | 164.1 to 168.2 ps at SS | `make insertion-delay` |
+| Top flops against the partitions' flops | -50 to +45 ps | -32.7 to +33.6 ps against their mean of 417.4 ps at SS | `make insertion-delay` |
+| Block pin to any flop or SRAM | 595 ps | 451.0 ps at SS | `make insertion-delay` |
+| Partition power on its bench workload | | 8.99 mW | partition sign-off |
+| Block power on the top bench workload | | 95.8 mW | top sign-off |
+| Static IR drop | 0.6% partition, 1.4% top | 0.35% partition (2.47 mV); 1.16% top (8.13 mV) | sign-off of both levels |
+| DRC | no class of error beyond a stock block's | none at either level; partition 18,665 markers in 15 rules and top 80,709 in 16 rules, all of rules that stock blocks break too | sign-off of both levels |
+| Routing and LVS | no marker, no short | none at either level | sign-off of both levels |
+| `make signoff` from a clean checkout | at most 5 hours | not measured for c84115c; flow run 34 (cd6cb63) ran 4 h 47 min in two parts, with CI and a mutant check alongside | flow runs 34 and 35 |
+| Scan shift through every chain | every chain | partition 5 passed, 0 failed (4 of 4 chains); top 17 passed, 0 failed (16 of 16 chains, 53,493 flops, through the partitions' chains) | `make scan-shift-bank` and `make scan-shift-top` |
+| Hand-off Liberty against flat timing | each input arc within 2% at SS | 761 of 761 | `make handoff-check` |
 
 Request to data per bank, in cycles, without contention (limit 9), from `make req-to-data` on
-flow run 32: the `latency` run (one job at a time) and the `workload` run. Only requests with no
+flow run 35: the `latency` run (one job at a time) and the `workload` run. Only requests with no
 other request to their bank in flight until their data returned are counted.
 
 | Bank | Least | Greatest | Mean | Least, workload | Greatest, workload | Mean, workload |
 |---|---|---|---|---|---|---|
 | 0 | 4 | 7 | 5.4 | 4 | 7 | 5.2 |
 | 1 | 4 | 7 | 5.4 | 4 | 7 | 5.3 |
-| 2 | 4 | 7 | 5.4 | 4 | 7 | 5.2 |
-| 3 | 4 | 7 | 5.3 | 4 | 7 | 5.2 |
-| 4 | 4 | 7 | 5.3 | 4 | 7 | 5.2 |
+| 2 | 4 | 7 | 5.4 | 4 | 7 | 5.1 |
+| 3 | 4 | 7 | 5.3 | 4 | 7 | 5.1 |
+| 4 | 4 | 7 | 5.3 | 4 | 7 | 5.1 |
 | 5 | 4 | 7 | 5.3 | 4 | 7 | 5.2 |
-| 6 | 4 | 7 | 5.3 | 4 | 7 | 5.0 |
+| 6 | 4 | 7 | 5.3 | 4 | 7 | 5.1 |
 | 7 | 4 | 7 | 5.3 | 4 | 7 | 5.2 |
 
 This table and the top bench's `FIGURE req_to_data_max_cycles` count different spans, so they
@@ -127,16 +112,15 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
 
 ## Open items and known weaknesses
 
-- The top of ced9b92 misses setup by 5.0 ps at SS on three endpoints (flow run 33), on the path
-  from `last_walker` through the round robin, the job-register room check and the beat decode to
-  the job registers' clock-gate enables. cd6cb63 registers the round robin's next two walkers; its
-  clean build (flow run 34) had reached only the top's placement at this writing, where setup
-  reads +27.3 ps (run 33: -1.5 ps, on that path). Until it signs off,
-  release 1.2 is the last release.
-- At cd6cb63 the top's mutant check leaves a new survivor in control logic (16 of 20, bar 14): bit 0
-  of `previous + 2` stuck at 0 in the registered round robin's no-push candidate. It shows only
-  with a disabled walker between two enabled ones (enables such as `4'b1011`), which no bench run
-  sends. A run with such enables is still to be written.
+- Release 1.3's layout comes from two runs: flow run 34's clean build of cd6cb63 up to the top's
+  routed database, and flow run 35's ECO stage and sign-off at c84115c on a copy of that build.
+  No build of c84115c from an empty `build/` has been run.
+- The top's hold at FF is thin: +2.6 ps at sign-off (flow run 35), on the input path from
+  `tri1_ready` into `u_walker1`'s skid register (release 1.2: +10.5 ps at its worst path). The global route of flow
+  run 34 ended at +1.6 ps after its repair, whose 20 ps margin it did not reach.
+- Why the global-route repair, with its 25% slew margin, left two partition inputs 2 to 3% over
+  their limit on the routed wires (flow run 34) is not taken apart. The ECO stage's slew buffers
+  mend such nets after routing.
 - The assertion of `rst_n` reaches `tess_ready` 227.9 ps later at SS (run 33's wires, through the
   synchronizer's asynchronous clear, which sign-off does not time). An assertion closer than that
   to a rising edge can still see a transfer at that edge.
@@ -159,9 +143,9 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
 - The GRT estimate puts the top's tree 40 to 55 ps later than extracted with the fitted RC (21 to
   33 ps with the platform's), since it does not see the tree's rule of double width and spacing.
   The clock-tree stage's estimate is within 9 to 19 ps.
-- `u_bank3`'s return crossing passes its budget by 10.5 ps in the top's share, mended behind the
-  crossbar (a clock-gate enable's driver sized up); the net across the band still carries 33.7 fF
-  into the crossbar's AO222 (131.6 ps with its wire), and `u_bank7`'s top share is 15.5 ps.
+- The return crossing's top share passes by 23.3 ps at least on flow run 35 (run 32: 10.5 ps on
+  `u_bank3`, mended behind the crossbar by a clock-gate enable's driver sized up). On run 32 the
+  net across the band still carried 33.7 fF into the crossbar's AO222 (131.6 ps with its wire).
 - The top's reading of the budgets credits the clock path that a top register shares with the
   partition's clock pin; the stages take 18.5 ps off every input's required time for it, a
   figure measured on run 31, not derived per path.
@@ -172,10 +156,10 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
 - The partition's view states one setup figure per input, written at its driving cell's edge;
   the hand-off check passes with `scan_en` held to 60 ps, but any input driven near the 300 ps
   limit carries the same kind of error (about 0.24 ps a ps through a delay cell).
-- The ECO stage's buffers (`flow/stages/eco_buffers.tcl`) stay off, so the ECO stage mends setup
-  and slew by Vt exchange only and adds no hold cell. In the trials on flow run 17
-  (runs/top-eco-buffers.rst) the router left about 1,000 markers after its first pass, most on
-  clock nets against the supplies.
+- The ECO stage's hold buffers (`flow/stages/eco_buffers.tcl`, `eco_hold_buffers`) stay off, so
+  the ECO stage adds no hold cell. In the trials on flow run 17 (runs/top-eco-buffers.rst) the
+  router left about 1,000 markers after its first pass with 204 of them. Its slew buffers are on
+  and run where the Vt exchange leaves a pin over its limit (two buffers in flow run 35).
 - The top passes the mutant bar with no margin, and no stream within the contract reaches any of
   its seven survivors, so no further test can raise the figure. The specification's section on
   mutants that survive gives each argument.
