@@ -938,9 +938,9 @@ Mutants that survive
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic at each level.
 With the runs above it passes at both levels: 28 of 30 and 18 of 20 in the partition, 26 of 30
-and 17 of 20 at the top (mutant check of 23391e0). Every survivor in the table was worked through
-against the specification, and no stream within the interface contract reaches any of the seven
-at the top. The round robin's candidates are caught by ``config_gaps`` only, since a stuck bit in
+and 17 of 20 at the top (sign-off of both levels on flow run 35). Every survivor in the table was
+worked through against the specification, and no stream within the interface contract reaches
+any of the seven at the top. The round robin's candidates are caught by ``config_gaps`` only, since a stuck bit in
 the candidate two walkers on shows only when the walker between is disabled.
 
 .. list-table::
