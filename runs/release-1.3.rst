@@ -20,7 +20,7 @@ Flow run 34: the clean build of cd6cb63
 ---------------------------------------
 
 ``make -j2 -k signoff`` in a fresh clone of cd6cb63 with an empty ``build/``, 13 threads a level,
-``signoff`` 1.6d. It was started at 19:35 and stopped at 20:50 with the machine's session, during
+``signoff`` 1.6d. It was started at 19:35 and stopped at 20:50, when the machine stopped, during
 the top's clock-tree stage. The same command was started again at 21:03 in the same clone and
 build. The content stamps kept every finished stage, so the top's clock tree ran again from its
 placement (21:04 to 21:16) and every later stage ran once. ``make`` ended at 00:35 with Error 2.
