@@ -162,10 +162,13 @@ job register in the distributor ahead of it. A job waits in its walker's registe
 walker's queue is full, and jobs for other walkers go past it. A beat whose job would go to a
 walker whose register is still occupied is held in the input register with its row write, one
 more beat may be taken into the skid register, and ``tess_ready`` is then low until the register
-is free. A walker whose triangle stream is stalled therefore holds at most three jobs that have
-not finished, and the input stops at the latest on the beat after the one that dispatches its
-fourth. Jobs dispatched by earlier beats are not held back. With one walker enabled, the interior
-job of a beat waits in the register behind the stitch job of the same beat.
+is free. With one walker enabled, the interior job of a beat waits in the register behind the
+stitch job of the same beat. A job counts as finished once its last triangle has entered the
+walker's output register or skid, which hold three triangles. A walker whose triangle stream is
+stalled therefore holds at most three unfinished jobs (the running one, the next one and the one
+in its register), or four when it is the only enabled walker and its register holds both jobs of
+one beat, and the input stops at the latest on the beat after the one that dispatches one more.
+Jobs dispatched by earlier beats are not held back.
 
 Stitch rule
 ~~~~~~~~~~~
