@@ -33,22 +33,25 @@ judge state that reset has not yet reached.
 | 1.0 | a2a9e38 | flow run 24, clean, 2 h 39 min | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all but `make budgets` (27 items at SS, 5 at FF) | runs/releases.rst |
 | 1.1 | e4e5148 | flow run 30, clean, 3 h 38 min (run 31 repeated it) | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all but `make budgets` (1 item at SS) | runs/releases.rst |
 | 1.2 | 592d8b0 | flow run 32, clean, 3 h 4 min | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all, `make budgets` included | runs/release-1.2.rst |
-| 1.3 | c84115c | flow run 35, from the ECO stage on flow run 34's clean build of cd6cb63 | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all, `make budgets` included | runs/release-1.3.rst |
+| 1.3 | c84115c, not signed off | no build from an empty `build/` has passed; flow run 35 signed off a layout built by two runs (34 and 35) | `SIGNOFF PASS` on run 35, 27 passed | `SIGNOFF PASS` on run 35, 28 passed | all on run 35, `make budgets` included | runs/release-1.3.rst |
 
-Release 1.3 is commit c84115c. Its layout was not built in one run from an empty `build/`. Flow
-run 34, a clean build of cd6cb63, signed off the partition, and its top failed only on the slew
-at two partition inputs (310.3 and 306.7 ps against the view's 300 ps). c84115c lets the ECO
-stage buffer a net that the Vt exchange leaves over its slew limit. Flow run 35 ran `make -j2 -k
-signoff` at c84115c on a copy of run 34's build, so only the two levels' ECO stages and what
-follows them ran again. Every input of the earlier stages is the same at cd6cb63 and c84115c,
-which differ only in the top bench, its case vectors and their generator, the bench's run list
-in `design.json`, documents and the ECO scripts. A build from an empty `build/` at c84115c has
-not been run. The commits after c84115c change only documents
-and `runs/`. The picture above is run 35's top.
+**Release 1.3 is not signed off.** The requirements sign a design off when one run of `make
+signoff` from a clean checkout gives `SIGNOFF PASS` at every level and every own check passes,
+and no such run of the release's design has passed yet (`signoff/pending`, row `clean-build`).
+Its layout so far comes from two runs. Flow run 34, a clean build of cd6cb63, signed off the
+partition, and its top failed only on the slew at two partition inputs (310.3 and 306.7 ps
+against the view's 300 ps). c84115c lets the ECO stage buffer a net that the Vt exchange leaves
+over its slew limit. Flow run 35 ran `make -j2 -k signoff` at c84115c on a copy of run 34's
+build, so only the two levels' ECO stages and what follows them ran again, and gave `SIGNOFF
+PASS` at both levels with every own check passing. Every input of the earlier stages is the same
+at cd6cb63 and c84115c. Flow run 36, `make signoff` from an empty `build/` at 1177f9e (the design
+of c84115c; the commits between change only documents), had not ended at this commit. The
+picture above is run 35's top.
 
 ## Targets and results of release 1.3
 
-Every figure comes from flow run 35 (release 1.3, c84115c) unless the row names another run.
+Every figure comes from flow run 35 (c84115c, on flow run 34's build) unless the row names another
+run. None of them is yet from one clean build.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -112,9 +115,9 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
 
 ## Open items and known weaknesses
 
-- Release 1.3's layout comes from two runs: flow run 34's clean build of cd6cb63 up to the top's
-  routed database, and flow run 35's ECO stage and sign-off at c84115c on a copy of that build.
-  No build of c84115c from an empty `build/` has been run.
+- Release 1.3 is not signed off: its layout comes from two runs, flow run 34's clean build of
+  cd6cb63 up to the top's routed database and flow run 35's ECO stage and sign-off at c84115c on
+  a copy of that build. No build of its design from an empty `build/` has passed yet.
 - The top's hold at FF is thin: +2.6 ps at sign-off (flow run 35), on the input path from
   `tri1_ready` into `u_walker1`'s skid register (release 1.2: +10.5 ps at its worst path). The global route of flow
   run 34 ended at +1.6 ps after its repair, whose 20 ps margin it did not reach.
