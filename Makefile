@@ -194,7 +194,20 @@ budgets: $(FLAT_LEVELS)
 	done; \
 	exit $$status
 
+# the assertion of rst_n through the synchronizer's clear to the ports, a figure with no bar
+.PHONY: reset-assert reset-assert-bad
+reset-assert: $(FLAT_LEVELS)
+	@mkdir -p $(FLAT_DIR)
+	@FLAT_CORNER=ss $(STA) scripts/reset_assert.tcl > $(FLAT_DIR)/reset_assert_ss.log 2>&1; status=$$?; \
+	grep -E '^(reset_assert|FIGURE|FAIL|ERROR)' $(FLAT_DIR)/reset_assert_ss.log; exit $$status
+
 # each case must fail for the reason it gives
+reset-assert-bad: $(FLAT_LEVELS)
+	@mkdir -p $(FLAT_DIR)/bad
+	! EDIT=tests/cases/reset_assert_no_clear_arcs.tcl FLAT_OUT=$(FLAT_DIR)/bad $(STA) scripts/reset_assert.tcl \
+	  > $(FLAT_DIR)/bad/reset_assert.log 2>&1
+	grep '^FAIL tess_ready: no path from rst_n falling' $(FLAT_DIR)/bad/reset_assert.log
+
 insertion-delay-bad: $(FLAT_LEVELS)
 	@mkdir -p $(FLAT_DIR)/bad
 	! EDIT=tests/cases/insertion_short_limit.tcl FLAT_OUT=$(FLAT_DIR)/bad $(STA) scripts/insertion_delay.tcl \

@@ -197,6 +197,7 @@ Rumur from Debian's packages for `make model`.
 | `make place-bank`, `make place-top` | synthesis, floorplan, power grid and placement of each level |
 | `make route-tpa_bank`, `make gds-tpa_bank`, `make views-tpa_bank` | the partition's routing, its GDS and its hand-off views (LEF, Liberty per corner) |
 | `make req-to-data`, `make scan-shift-bank`, `make layout-metrics`, `make insertion-delay`, `make flat-timing`, `make budgets` | the project's own checks, each with a `-bad` case where it has one; the flat ones write their full reports into `build/flat` |
+| `make reset-assert` | the delay from the assertion of `rst_n` through the reset synchronizer's clear to `tess_ready` and every `triN_valid` at SS, on the final databases (a figure with no bar, which sign-off does not time; `make reset-assert-bad` must fail) |
 | `make correlation CORRELATION_RUN='flow run N'` | the global-route and clock-tree-stage estimates against the extracted wires of both levels, the fitted layer RC and its residual, in `build/correlation` |
 | `make report-excerpts RUN='flow run N'`, `make integration-tables RUN='flow run N'` | the excerpts of the flat reports for `runs/` and the generated tables of `doc/integration.rst`, from the reports of the final build |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` at both levels, then the project's own checks and the hand-off views with their check |
