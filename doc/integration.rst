@@ -15,10 +15,10 @@ Outline and pins
 ----------------
 
 The die is 272.6 x 250.0 um (68,157 um2, aspect ratio 1.091), as measured by top sign-off on flow
-run 35. The partitions stand in two columns of four with a band of 74.5 um between them
+run 36. The partitions stand in two columns of four with a band of 74.5 um between them
 that holds the top's logic. The partitions keep at least 2.16 um from the die edge, and the
 channels between the partitions of a column are at most 4.08 um wide (``make layout-metrics`` on
-flow run 35) and hold no cells. Standard cells are placed in the band only, 1.08 um clear
+flow run 36) and hold no cells. Standard cells are placed in the band only, 1.08 um clear
 of the partitions.
 
 Every signal pin lies on the north or the south edge, within the band's width, and is spread
@@ -108,7 +108,7 @@ The chip grid connects to the M9 straps.
 The static IR-drop limit of 2% per rail covers the block alone and is shared as 0.6% inside each
 partition and 1.4% in the top, because the drops of the two levels add. The drop of the chip grid
 up to the block's M9 pins comes on top of it. Each SRAM is taken at 1.5 mW for IR drop. The block
-draws 95.8 mW on the top testbench's workload (top sign-off on flow run 35). The following table is
+draws 95.8 mW on the top testbench's workload (top sign-off on flow run 36). The following table is
 generated.
 
 .. include:: integration_figures.rst
@@ -125,9 +125,10 @@ the clock idle until after the release, leaves the partitions out of reset, beca
 synchronized reset through two registers that have none. Every register then reaches its reset
 state by the fourth edge of ``clk`` after ``rst_n`` rises. ``tess_ready`` and every ``triN_valid``
 fall with ``rst_n`` and stay low until the block leaves reset, so no transfer is accepted. The fall
-comes through the synchronizer's asynchronous clear, 227.9 ps after ``rst_n`` at SS on flow run
-33's wires (a path that sign-off does not time), so an assertion closer than that to a rising
-edge of ``clk`` can still meet one transfer at that edge.
+comes through the synchronizer's asynchronous clear, a path that sign-off does not time: at SS
+``tess_ready`` falls 324.4 ps after ``rst_n`` and the ``triN_valid`` 398.9 to 408.6 ps after it
+(``make reset-assert`` on flow run 36). An assertion closer than that to a rising edge of ``clk``
+can therefore still meet one transfer at that edge.
 Everything in flight is lost, and the tessellator must restart with a patch header. The block has
 one clock domain, so there is no partial reset.
 
@@ -282,24 +283,24 @@ from its port within 2%, and each one that does not is listed with that path.
 Open items
 ----------
 
-Flow run 32, the clean build of release 1.2, gives ``SIGNOFF PASS`` at both levels (27 and 28
+Flow run 36, the clean build of release 1.3, gives ``SIGNOFF PASS`` at both levels (27 and 28
 passed) and passes every own check; the tables of this document are generated from it. The
 earlier releases and their builds are in runs/releases.rst. The following stay open.
 
 * The partition SDC's port budgets missed on 27 groups at SS and 5 at FF on release 1.0 (flow
   run 23), and on one item on release 1.1 (the top's share of ``rt_*`` on ``u_bank3``, 13.7 ps
-  over, flow runs 30 and 31). On releases 1.2 and 1.3 (flow runs 32 and 35) every group of every
+  over, flow runs 30 and 31). On releases 1.2 and 1.3 (flow runs 32 and 36) every group of every
   partition meets its budget at SS and at FF. The top was closed with the partition's outputs at their budgeted
   arrival and its inputs at their budgeted required time, for setup, rather than at the view's
   (runs/release-1.2.rst); a top that integrates this partition should be closed the same way. Its
   stages do not see the minimum budgets, which ``make budgets`` judges at FF.
-* The hand-off check passes on flow run 35 (761 of 761 arcs within 2%) with the partition's view
+* The hand-off check passes on flow run 36 (761 of 761 arcs within 2%) with the partition's view
   holding ``scan_en`` to 60 ps; on flow run 29, at 130 ps, the ``scan_en`` setup arc was 23.9 ps
   short. The view's input arcs are written at its driving cell's edge, so an input driven near
   its 300 ps limit carries such an error.
 * The partition's views of release 1.1 limit the slew at its inputs to 300 ps and the load on its
   outputs to 30 fF. A top built against release 1.0's views drives partition inputs at up to
   about 500 ps on its routed wires, over the kit's 320 ps, which no check of either level sees.
-  On flow run 35 the top's worst slew at a partition input is 299.2 ps against 300 ps and
+  On flow run 36 the top's worst slew at a partition input is 299.2 ps against 300 ps and
   elsewhere 319.5 ps against 320 ps (sign-off), and its worst hold at FF +2.6 ps.
 * The SRAM views are typical only, so every SRAM figure is an estimate.

@@ -706,7 +706,7 @@ The worst top part (773.7 ps on ``u_bank3``) and the worst partition part (233.6
 serve. Release 1.2 closes the top against the shares: after the clock tree its stages time
 every partition output at its budgeted arrival and every input at its budgeted required time,
 for setup, from this SDC's budgets, and estimate the wires with layer RC fitted to the
-extraction. In release 1.3 (flow run 35) the top's share of the return crossing passes on all
+extraction. In release 1.3 (flow run 36) the top's share of the return crossing passes on all
 eight, by 23.3 ps at least, and every other group passes at SS and FF (integration notes, Port
 budgets). The minimum budgets are not given to the top's stages, since one SDC value
 serves every corner of its sessions; ``make budgets`` judges them at FF.
@@ -941,7 +941,7 @@ Mutants that survive
 
 The mutant check draws 30 mutants over all modules and 20 more in control logic at each level.
 With the runs above it passes at both levels: 28 of 30 and 18 of 20 in the partition, 26 of 30
-and 17 of 20 at the top (sign-off of both levels on flow run 35). Every survivor in the table was
+and 17 of 20 at the top (sign-off of both levels on flow run 36). Every survivor in the table was
 worked through against the specification, and no stream within the interface contract reaches
 any of the seven at the top. The round robin's candidates are caught by ``config_gaps`` only, since a stuck bit in
 the candidate two walkers on shows only when the walker between is disabled.

@@ -16,6 +16,96 @@ into the layout. Against release 1.2 it changes:
 The partition's flow, constraints and RTL did not change, and its final netlist is that of
 release 1.2 by MD5 (runs/flat-reports.rst).
 
+Release 1.3 is commit 1177f9e, and its build is flow run 36, from an empty ``build/``. The
+layout was first made in two runs, 34 and 35, which are recorded below it.
+
+Flow run 36: the clean build of 1177f9e
+---------------------------------------
+
+``make -j2 -k signoff`` in a fresh clone of 1177f9e with an empty ``build/``, 13 threads a level,
+``signoff`` 1.6d, from 02:35 to 06:56: **4 h 21 min**, exit status 0. CI (``.ci/run`` on 73f82d0)
+ran alongside from 02:49 to 03:20. 1177f9e has the RTL, bench, constraints, flow and scripts of
+c84115c.
+
+- ``SIGNOFF PASS tpa_bank: 27 passed``: setup +15.0 ps, hold +5.1 ps at FF, 8.99 mW.
+- ``SIGNOFF PASS jadraque_tpa: 28 passed``: setup +29.3 ps at SS, hold +2.6 ps at FF, 95.8 mW,
+  73,111 cells, die 68,157 um2 (aspect 1.091). The worst slew at a partition input is 299.2 ps
+  against 300 ps (``u_bank7/wr_data[77]``), and elsewhere 319.5 ps against 320 ps.
+- Mutants: partition 28 of 30 and 18 of 20, top 26 of 30 and 17 of 20, with the seven survivors
+  that the specification lists.
+- Own checks, all passed: flat timing +15.0 ps setup at SS and +5.4 ps hold at FF (both modes),
+  the SRAM read address and enable 40.0 ps against 20 ps; ``make budgets`` at SS and FF on every
+  group of all eight partitions; insertion delay; scan shift (partition 5 passed, top 17 passed,
+  53,493 flops on 16 chains); four-state; layout metrics (grant loop 17.0% SLVT, step loop
+  3.3%); request to data (4 to 7 cycles on every bank, ``FIGURE req_to_data_max_cycles 8``,
+  3.239 triangles per cycle); the hand-off check (761 of 761).
+
+The build repeats runs 34 and 35 stage for stage. Leaving out lines of time and memory and the
+clone's path, every stage log of both levels up to the top's detailed route equals run 34's (the
+partition's synthesis log has one more line in run 34, where ABC read its cached library), and
+the top's ECO, finish and GDS logs equal run 35's: the Vt exchange leaves ``u_bank7/wr_data[88]`` and ``u_bank7/wr_row[4]`` over
+their limit, and the stage puts two buffers on their nets:
+
+::
+
+    eco: before the repair, worst slew 320.2 ps against 300.0 ps at u_bank7/wr_data[88], setup 24.5 ps, hold 1.4 ps
+    eco: 2 pins over their slew limit after it
+    eco: 3 loads of net5574 moved behind a buffer at (174.38, 111.85)
+    eco: 2 loads of net5709 moved behind a buffer at (174.38, 88.43)
+    eco: 2 buffers against slew, 0 against hold, 2 nets to route again
+
+The final netlists of both levels equal run 35's by MD5, and the top's SPEF differs from run
+35's in its date line only.
+
+.. list-table:: Stage times, flow run 36 (``scripts/stage_times.py``)
+   :header-rows: 1
+
+   * - Stage
+     - ``tpa_bank``
+     - ``jadraque_tpa``
+   * - synthesis
+     - 0.7 min
+     - 1.2 min
+   * - floorplan
+     - 0.4 min
+     - 1.5 min
+   * - global placement
+     - 1.5 min
+     - 11.0 min
+   * - detailed placement
+     - 1.3 min
+     - 2.2 min
+   * - clock tree
+     - 2.2 min
+     - 7.2 min
+   * - global route
+     - 6.9 min
+     - 69.7 min
+   * - detailed route
+     - 31.5 min
+     - 50.5 min
+   * - ECO
+     - (in the partition's route and finish)
+     - 30.7 min, the incremental detailed route of the two split nets included
+   * - finish
+     - 0.4 min
+     - 0.6 min
+   * - GDS
+     - 1.1 min
+     - 15.6 min
+   * - views
+     - 2.0 min
+     -
+
+The top's floorplan waits for the partition's views, so the top's stages start at 03:25. After
+the top's GDS at 06:37, its sign-off and the own checks ran to 06:56, beside the partition's
+sign-off, which had run from 03:25.
+
+``make reset-assert`` (73f82d0) on run 36's final databases, at SS with the preset and clear arcs
+on, gives the delay from the fall of ``rst_n`` through the synchronizer's clear: 324.4 ps to
+``tess_ready`` and 398.9 to 408.6 ps to the ``triN_valid``. ``make reset-assert-bad``, with the
+arcs off, fails on every port as it must.
+
 Flow run 34: the clean build of cd6cb63
 ---------------------------------------
 
@@ -112,7 +202,7 @@ ended at 01:24 with exit status 0, after sign-off of both levels and every own c
   ``FIGURE req_to_data_max_cycles 8``, 3.239 triangles per cycle) and the hand-off check (761 of
   761) pass.
 
-.. list-table:: The top, release 1.2 (flow run 32) against release 1.3 (flow run 35)
+.. list-table:: The top, release 1.2 (flow run 32) against release 1.3 (flow run 36)
    :header-rows: 1
 
    * - Figure
@@ -147,15 +237,13 @@ ended at 01:24 with exit status 0, after sign-off of both levels and every own c
      - 80,709 in 16 rules
 
 The top's worst hold path, from ``tri1_ready`` into ``u_walker1``'s skid register, keeps only
-2.6 ps at FF. The global route of run 34 left hold at +1.6 ps after its repair, whose 20 ps margin
+2.6 ps at FF. The global route of runs 34 and 36 left hold at +1.6 ps after its repair, whose 20 ps margin
 it did not reach, and the ECO stage adds no hold cell.
 
 Not run or not checked
 ----------------------
 
-- No build from an empty ``build/`` at c84115c. Release 1.3's layout rests on run 34's stages up to
-  the top's detailed route, which a clean checkout of cd6cb63 made, and on run 35's ECO stage and
-  later stages at c84115c.
-- The time of ``make signoff`` from a clean checkout is not measured for c84115c. Run 34 ran 4 h
-  47 min in two parts (19:35 to 20:50 and 21:03 to 00:35), with CI and a mutant check alongside.
-- The cause of the two slew misses in run 34 at global route is not taken apart.
+- The cause of the two slew misses at global route (runs 34 and 36) is not taken apart; the ECO
+  stage's slew buffers mend them after routing.
+- ``make reset-assert`` was run from 73f82d0's script on run 36's databases, not by ``make
+  signoff``, which does not run it.

@@ -496,6 +496,28 @@ off.
      - 73,111
      - 10,445
      - release-1.3
+   * - 36
+     - tpa_bank
+     - GDS and whole sign-off (PASS), from a clean checkout
+     - +15.0
+     - 0
+     - +5.1
+     - none
+     - 0
+     - 17,799
+     - 3,375
+     - release-1.3
+   * - 36
+     - jadraque_tpa
+     - GDS and whole sign-off (PASS), from a clean checkout
+     - +29.3
+     - 0
+     - +2.6
+     - none
+     - 0
+     - 73,111
+     - 10,445
+     - release-1.3
 
 Runs 1 to 4 used flow commit 1322762 with earlier bank RTL (run 3 with the RTL of 443e57a).
 Runs 5 to 7 used flow commit b242c13 and RTL 443e57a. Run 8 used the clock script of commit 887434d,
@@ -560,3 +582,6 @@ Run 35 is ``make -j2 -k signoff`` at c84115c (slew buffers in the ECO stage) in 
 ``build/`` is a copy of run 34's. Both levels' ECO stages ran again. The partition's wrote the
 database that it wrote in run 34, so only the top's later stages followed, then sign-off of both
 levels and every own check (runs/release-1.3.rst).
+Run 36 is ``make -j2 -k signoff`` in a fresh clone of 1177f9e (release 1.3, the design of
+c84115c) with an empty ``build/``: both levels ``SIGNOFF PASS`` and every own check passed in
+4 h 21 min, with the same databases as runs 34 and 35 (runs/release-1.3.rst).

@@ -33,29 +33,24 @@ judge state that reset has not yet reached.
 | 1.0 | a2a9e38 | flow run 24, clean, 2 h 39 min | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all but `make budgets` (27 items at SS, 5 at FF) | runs/releases.rst |
 | 1.1 | e4e5148 | flow run 30, clean, 3 h 38 min (run 31 repeated it) | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all but `make budgets` (1 item at SS) | runs/releases.rst |
 | 1.2 | 592d8b0 | flow run 32, clean, 3 h 4 min | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all, `make budgets` included | runs/release-1.2.rst |
-| 1.3 | c84115c, not signed off | no build from an empty `build/` has passed; flow run 35 signed off a layout built by two runs (34 and 35) | `SIGNOFF PASS` on run 35, 27 passed | `SIGNOFF PASS` on run 35, 28 passed | all on run 35, `make budgets` included | runs/release-1.3.rst |
+| 1.3 | 1177f9e | flow run 36, clean, 4 h 21 min | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 28 passed | all, `make budgets` included | runs/release-1.3.rst |
 
-**Release 1.3 is not signed off.** The requirements sign a design off when one run of `make
-signoff` from a clean checkout gives `SIGNOFF PASS` at every level and every own check passes,
-and no such run of the release's design has passed yet (`signoff/pending`, row `clean-build`).
-Its layout so far comes from two runs. Flow run 34, a clean build of cd6cb63, signed off the
-partition, and its top failed only on the slew at two partition inputs (310.3 and 306.7 ps
-against the view's 300 ps). c84115c lets the ECO stage buffer a net that the Vt exchange leaves
-over its slew limit. Flow run 35 ran `make -j2 -k signoff` at c84115c on a copy of run 34's
-build, so only the two levels' ECO stages and what follows them ran again, and gave `SIGNOFF
-PASS` at both levels with every own check passing. Every input of the earlier stages is the same
-at cd6cb63 and c84115c. Flow run 36, `make signoff` from an empty `build/` at 1177f9e (the design
-of c84115c; the commits between change only documents), had not ended at this commit. The
-picture above is run 35's top.
+Release 1.3 is commit 1177f9e. Flow run 36, `make -j2 -k signoff` in a fresh clone of it with an
+empty `build/`, gave `SIGNOFF PASS` at both levels, passed every own check and exited 0 in 4 h
+21 min. Its RTL, bench, constraints, flow and scripts are those of c84115c; the commits between
+change only documents, `runs/` and their pictures. The commits after 1177f9e change documents
+and `runs/`, and add `make reset-assert` (73f82d0: its target, script and bad case), which the
+build does not run. Every
+ECO script is a stage of the flow and ran in that build; none is kept outside it. The picture
+above is run 36's top.
 
 ## Targets and results of release 1.3
 
-Every figure comes from flow run 35 (c84115c, on flow run 34's build) unless the row names another
-run. None of them is yet from one clean build.
+Every figure comes from flow run 36 (release 1.3, 1177f9e) unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sustained throughput, workload mix | at least 2.88 triangles per cycle (fixed at RTL freeze) | 3.239 (100 other draws of the outer edges 3.216 to 3.249, mean 3.235) | top sign-off bench and `make req-to-data`; the draws by `make workload-draws` on ced9b92, whose bench cycles cd6cb63 repeats |
+| Sustained throughput, workload mix | at least 2.88 triangles per cycle (fixed at RTL freeze) | 3.239 (100 other draws of the outer edges 3.216 to 3.249, mean 3.235) | top sign-off bench and `make req-to-data`; the draws by `make workload-draws` on ced9b92, whose bench cycles cd6cb63 and 1177f9e repeat |
 | Request to data per bank, no contention | at most 9 cycles | 4 to 7 on every bank, mean 5.1 to 5.4 (crowded: up to 13) | `make req-to-data` |
 | Bank rq_ to rt_ latency | 2 to 5 cycles | at most 5 | partition sign-off bench |
 | Line and branch coverage, both levels | at least 90% | 100% and 100% | sign-off of both levels |
@@ -84,12 +79,12 @@ run. None of them is yet from one clean build.
 | Static IR drop | 0.6% partition, 1.4% top | 0.35% partition (2.47 mV); 1.16% top (8.13 mV) | sign-off of both levels |
 | DRC | no class of error beyond a stock block's | none at either level; partition 18,665 markers in 15 rules and top 80,709 in 16 rules, all of rules that stock blocks break too | sign-off of both levels |
 | Routing and LVS | no marker, no short | none at either level | sign-off of both levels |
-| `make signoff` from a clean checkout | at most 5 hours | not measured for c84115c; flow run 34 (cd6cb63) ran 4 h 47 min in two parts, with CI and a mutant check alongside | flow runs 34 and 35 |
+| `make signoff` from a clean checkout | at most 5 hours | 4 h 21 min (`make -j2 -k signoff`, 13 threads a stage, with CI alongside for 31 of them) | flow run 36 |
 | Scan shift through every chain | every chain | partition 5 passed, 0 failed (4 of 4 chains); top 17 passed, 0 failed (16 of 16 chains, 53,493 flops, through the partitions' chains) | `make scan-shift-bank` and `make scan-shift-top` |
 | Hand-off Liberty against flat timing | each input arc within 2% at SS | 761 of 761 | `make handoff-check` |
 
 Request to data per bank, in cycles, without contention (limit 9), from `make req-to-data` on
-flow run 35: the `latency` run (one job at a time) and the `workload` run. Only requests with no
+flow run 36: the `latency` run (one job at a time) and the `workload` run. Only requests with no
 other request to their bank in flight until their data returned are counted.
 
 | Bank | Least | Greatest | Mean | Least, workload | Greatest, workload | Mean, workload |
@@ -115,16 +110,15 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
 
 ## Open items and known weaknesses
 
-- Release 1.3 is not signed off: its layout comes from two runs, flow run 34's clean build of
-  cd6cb63 up to the top's routed database and flow run 35's ECO stage and sign-off at c84115c on
-  a copy of that build. No build of its design from an empty `build/` has passed yet.
-- The top's hold at FF is thin: +2.6 ps at sign-off (flow run 35), on the input path from
-  `tri1_ready` into `u_walker1`'s skid register (release 1.2: +10.5 ps at its worst path). The global route of flow
-  run 34 ended at +1.6 ps after its repair, whose 20 ps margin it did not reach.
+- The top's hold at FF is thin: +2.6 ps at sign-off (flow run 36), on the input path from
+  `tri1_ready` into `u_walker1`'s skid register (release 1.2: +10.5 ps at its worst path). The
+  global route of flow run 36 ended at +1.6 ps after its repair, whose 20 ps margin it did not
+  reach.
 - Why the global-route repair, with its 25% slew margin, left two partition inputs 2 to 3% over
-  their limit on the routed wires (flow run 34) is not taken apart. The ECO stage's slew buffers
+  their limit on the routed wires (flow runs 34 and 36) is not taken apart. The ECO stage's slew buffers
   mend such nets after routing.
-- The assertion of `rst_n` reaches `tess_ready` 227.9 ps later at SS (run 33's wires, through the
+- The assertion of `rst_n` reaches `tess_ready` 324.4 ps later at SS and the `triN_valid` 398.9
+  to 408.6 ps later (`make reset-assert` on flow run 36's final databases, through the
   synchronizer's asynchronous clear, which sign-off does not time). An assertion closer than that
   to a rising edge can still see a transfer at that edge.
 - A read and a write of one row in one cycle return the old record in RTL simulation. In the
@@ -146,7 +140,7 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
 - The GRT estimate puts the top's tree 40 to 55 ps later than extracted with the fitted RC (21 to
   33 ps with the platform's), since it does not see the tree's rule of double width and spacing.
   The clock-tree stage's estimate is within 9 to 19 ps.
-- The return crossing's top share passes by 23.3 ps at least on flow run 35 (run 32: 10.5 ps on
+- The return crossing's top share passes by 23.3 ps at least on flow run 36 (run 32: 10.5 ps on
   `u_bank3`, mended behind the crossbar by a clock-gate enable's driver sized up). On run 32 the
   net across the band still carried 33.7 fF into the crossbar's AO222 (131.6 ps with its wire).
 - The top's reading of the budgets credits the clock path that a top register shares with the
@@ -162,7 +156,7 @@ cycle: 7 + 1 = 8 where the inner read takes the longest turn wait. Both are held
 - The ECO stage's hold buffers (`flow/stages/eco_buffers.tcl`, `eco_hold_buffers`) stay off, so
   the ECO stage adds no hold cell. In the trials on flow run 17 (runs/top-eco-buffers.rst) the
   router left about 1,000 markers after its first pass with 204 of them. Its slew buffers are on
-  and run where the Vt exchange leaves a pin over its limit (two buffers in flow run 35).
+  and run where the Vt exchange leaves a pin over its limit (two buffers in flow run 36).
 - The top passes the mutant bar with no margin, and no stream within the contract reaches any of
   its seven survivors, so no further test can raise the figure. The specification's section on
   mutants that survive gives each argument.
